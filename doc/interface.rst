@@ -1,0 +1,319 @@
+=========================
+vdcm_edec interface
+=========================
+
+This document gives every port and register of vdcm_edec and what is seen at
+them, fully enough to verify the block from. The stream syntax, the balance
+model and the output word layout are in the vdcm_edec specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - south
+     - core clock, 115 MHz
+   * - clk_link
+     - in
+     - 1
+     -
+     - south
+     - link clock, 96 MHz
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 25 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - south
+     - core domain reset, active low
+   * - rst_link_n
+     - in
+     - 1
+     - async
+     - south
+     - link domain reset, active low
+   * - rst_cfg_n
+     - in
+     - 1
+     - async
+     - south
+     - config domain reset, active low
+   * - link_data
+     - in
+     - 64
+     - clk_link
+     - west
+     - mux word
+   * - link_valid
+     - in
+     - 1
+     - clk_link
+     - west
+     - link_data holds a mux word
+   * - link_ready
+     - out
+     - 1
+     - clk_link
+     - west
+     - the block takes the word in this cycle
+   * - out_data
+     - out
+     - 160
+     - clk_core
+     - east
+     - one group of each component with its header fields
+   * - out_valid
+     - out
+     - 1
+     - clk_core
+     - east
+     - out_data holds a word
+   * - out_ready
+     - in
+     - 1
+     - clk_core
+     - east
+     - the reconstruction block takes the word in this cycle
+   * - cfg_req
+     - in
+     - 1
+     - clk_cfg
+     - south
+     - register access request
+   * - cfg_write
+     - in
+     - 1
+     - clk_cfg
+     - south
+     - 1 for a write, 0 for a read
+   * - cfg_addr
+     - in
+     - 16
+     - clk_cfg
+     - south
+     - byte address
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     - south
+     - write data
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - south
+     - read data, valid while cfg_ack is high
+   * - cfg_ack
+     - out
+     - 1
+     - clk_cfg
+     - south
+     - access done
+   * - scan_en
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable; also enables every clock gate
+   * - scan_mode
+     - in
+     - 1
+     -
+     - south
+     - test mode; resets come from the ports
+   * - scan_in
+     - in
+     - 8
+     -
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     -
+     - south
+     - scan chain outputs
+
+In functional use scan_en and scan_mode are held at 0.
+
+Link input
+==========
+
+A transfer takes place on each rising edge of clk_link at which link_valid and
+link_ready are both high. link_ready is low while rst_link_n or rst_core_n is
+asserted and until the link FIFO has left reset, and low while the 8-entry link
+FIFO is full. link_data must hold its word while link_valid is high and
+link_ready is low. The words are taken in order and carry no marker: their
+meaning follows from the balance model alone.
+
+Output
+======
+
+A word is transferred on each rising edge of clk_core at which out_valid and
+out_ready are both high. Once out_valid is high it stays high, with out_data
+unchanged, until the word is taken. out_valid is low during and after a reset
+of the core or link domain until decoding restarts. out_ready may be low for
+any number of cycles. The words follow each other in the order of the groups:
+block 0 groups 0 to 3, block 1 groups 0 to 3, and so on through every slice of
+every picture.
+
+Register port
+=============
+
+Handshake
+---------
+
+The port uses a four-phase request and acknowledge on clk_cfg. The requester
+raises cfg_req with cfg_write, cfg_addr and cfg_wdata, and holds them until it
+sees cfg_ack high. The block samples cfg_req high while cfg_ack is low, carries
+out the access at that edge and raises cfg_ack at the same edge, with cfg_rdata
+valid for a read. cfg_ack stays high while cfg_req stays high. After cfg_req
+falls, cfg_ack falls at the next edge, and a new request is sampled only when
+cfg_ack is low. cfg_rdata is 0 outside a read acknowledge. No cfg_ack is given
+while rst_cfg_n is asserted. Every access is acknowledged, at mapped and
+unmapped addresses alike.
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
+ignore writes. An unmapped address reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x45444543
+     - 31:0 block identifier
+   * - 0x0004
+     - SLICE_BLOCKS
+     - RW
+     - 0x00000010
+     - 15:0 blocks per slice; 0 is taken as 1 when committed
+   * - 0x0008
+     - PICTURE_SLICES
+     - RW
+     - 0x00000001
+     - 15:0 slices per picture; 0 is taken as 1 when committed
+   * - 0x000C
+     - FILL_TARGET
+     - RW
+     - 0x00000010
+     - 8:0 fill target in mux words; clamped to 12 to 480 when committed
+   * - 0x0010
+     - COMMIT
+     - WO
+     - 0
+     - 0 write 1 to commit the parameter set
+   * - 0x0014
+     - START
+     - WO
+     - 0
+     - 0 write 1 to issue the start command
+   * - 0x0018
+     - STATUS
+     - RO, W1C
+     - 0
+     - see below
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - COMMITTED
+     - a committed parameter set is valid
+   * - 1
+     - COMMIT_PENDING
+     - a commit waits for the core's copy to end
+   * - 2
+     - START_PENDING
+     - a start command waits for the core to take it
+   * - 3
+     - BUSY
+     - the core has taken a start command and is decoding
+   * - 4
+     - LINK_RESET
+     - the link domain has been reset; write 1 to clear
+
+BUSY is the core's state through a two-stage synchronizer, so it can trail the
+core by up to three clk_cfg cycles. LINK_RESET is set while rst_link_n is
+asserted and stays set until software writes 1 to it; a write of 1 while the
+link is still in reset leaves it set.
+
+Commit and picture start
+------------------------
+
+A write of 1 to COMMIT copies SLICE_BLOCKS, PICTURE_SLICES and FILL_TARGET into
+the committed set, with 0 replaced by 1 and the fill target clamped, and sets
+COMMITTED. Writes to the three parameter registers change only the working
+registers, at any time, and take effect at the next commit.
+
+At each picture start the core raises a request for the committed set. The
+register file answers it only while COMMITTED is 1, and holds the committed set
+still from the request to the end of its acknowledge. A commit written in that
+time is held (COMMIT_PENDING) and carried out when the acknowledge ends, so the
+core takes the set committed before its request and the new set applies from
+the next picture. A reset of the config domain clears COMMITTED: the core
+finishes the picture in progress with its own copy and waits at the next
+picture start for a commit.
+
+Start command
+-------------
+
+A write of 1 to START sets START_PENDING. The core takes the command when it is
+idle and out of reset, which clears START_PENDING, sets BUSY and starts the
+first picture. A start command written while the core is decoding is taken
+when the core is next idle, after a reset of the core or link domain. A start
+written while the core or link domain is in reset waits in START_PENDING and is
+taken when both are out of reset. A reset of the config domain clears
+START_PENDING.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - COMMIT write while the core's copy is in progress
+     - held in COMMIT_PENDING and carried out after the copy; the core takes
+       the earlier set
+   * - parameter write and the core's copy
+     - the working register changes; the committed set does not
+   * - STATUS write of 1 to LINK_RESET while rst_link_n is asserted
+     - the flag stays set
+   * - START write while the core is decoding
+     - held in START_PENDING until the core is idle
+   * - START write and a core or link reset
+     - held in START_PENDING until both domains are out of reset
+   * - link word and a slice end
+     - the words of queued requests are discarded as they arrive; the
+       order is fixed by the balance model, not by the timing

@@ -1,0 +1,372 @@
+=========================================
+vdcm_edec specification
+=========================================
+
+vdcm_edec is the substream demultiplexer and entropy decoder of a VESA VDC-M
+display stream decoder in a panel timing controller. It takes the compressed
+stream from the eDP receiver as 64-bit mux words, hands each mux word to one of
+four substreams, and decodes the substreams into groups of four samples for the
+reconstruction block. It is one flat block on IHP SG13G2 with eight
+RM_IHPSG13_2P_512x32_c2_bm_bist SRAM macros, closed at 115 MHz on the core
+clock.
+
+Ports, registers and the behaviour seen at them are specified in the interface
+document (vdcm_edec interface). This document gives the stream syntax, the
+balance model, the decoding order, the pipeline and the reset behaviour.
+
+Data flow
+=========
+
+Mux words enter on the link clock and cross into the core clock through an
+8-entry flop FIFO. The demultiplexer writes each word into the SRAM FIFO of the
+substream that its balance model names. Four lanes read their FIFOs. The header
+lane parses substream 0 into block headers, and three component lanes decode
+substreams 1, 2 and 3 into groups. The output stage joins one group from each
+component lane with the header fields of its block into one 160-bit word.
+
+All four lanes advance together by one group time per core cycle. A group time
+is taken when every lane can take its next step, the request queue has room for
+the requests that the step can cause, the output stage can take a word, and the
+initial requests of the slice are all queued. An 8x2 block is four group times,
+so the peak rate is one block every four core cycles (16 pixels x 115 MHz / 4 =
+460 Mpixel/s).
+
+Substream syntax
+================
+
+Bit order
+---------
+
+Each substream is a string of bits carried in 64-bit mux words. Bit 63 of a mux
+word is the first bit of the word in its substream, and bit 0 is the last. A
+field of n bits is sent most significant bit first. The words of one substream
+follow each other without gaps, so a field can straddle two mux words.
+
+Component groups
+----------------
+
+Substreams 1, 2 and 3 carry one component group per group time. A group is
+
+1. a group-skip flag of one bit. A value of 1 marks a skipped group, which ends
+   here and whose four samples are 0.
+2. For a group that is not skipped, a unary prefix that gives the sample width
+   k from 0 to 12: k bits of value 1 followed by one bit of value 0. At k = 12
+   the terminating 0 is omitted.
+3. Four fields of k bits each, sample 0 first.
+
+The size of a group in bits is therefore
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Size (bits)
+   * - skipped
+     - 1
+   * - k = 0 to 11
+     - 2 + 5k (2, 7, 12, ..., 57)
+   * - k = 12
+     - 61
+
+which gives fourteen sizes. The largest group is 61 bits.
+
+The four fields are read by the block's mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block mode
+     - Field meaning
+     - 12-bit sample value
+   * - transform
+     - two's complement coefficient
+     - sign-extended from k bits
+   * - block prediction
+     - two's complement residual
+     - sign-extended from k bits
+   * - palette
+     - unsigned palette index
+     - zero-extended from k bits
+
+A field of width 0 gives the sample value 0.
+
+Block header
+------------
+
+Substream 0 carries one block header per block. The header lane parses it in
+four steps, one in each of the block's four group times. Step j is parsed in
+group time j and holds what the output needs for group j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Fields, in stream order
+   * - 0
+     - mode (2 bits), flat flag (1 bit), flatness type (2 bits, only when the
+       flat flag is 1), then the mode fields for group 0
+   * - 1, 2, 3
+     - the mode fields for group j
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode code
+     - Block mode
+     - Mode fields for group j
+   * - 0
+     - transform
+     - none
+   * - 1
+     - block prediction
+     - prediction vector j, 9 bits, two's complement
+   * - 2
+     - palette
+     - palette entry j, 24 bits: component 1, component 2, component 3, 8
+       bits each
+   * - 3
+     - reserved
+     - none; the block is decoded as in transform mode
+
+The header step sizes are therefore
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Step 0 (flat flag 0 / 1)
+     - Steps 1 to 3
+   * - transform or reserved
+     - 3 / 5
+     - 0
+   * - block prediction
+     - 12 / 14
+     - 9
+   * - palette
+     - 27 / 29
+     - 24
+
+The header lane's shift set is {0, 3, 5, 9, 12, 14, 24, 27, 29}, and its
+largest step is 29 bits.
+
+Output word
+===========
+
+Each output word carries group j (0 to 3) of one block: one group of each
+component and the header fields for that group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of out_data
+     - Field
+   * - 47:0
+     - component 1 (substream 1)
+   * - 95:48
+     - component 2 (substream 2)
+   * - 143:96
+     - component 3 (substream 3)
+   * - 145:144
+     - group index j
+   * - 147:146
+     - mode code as received (0 to 3)
+   * - 148
+     - flat flag
+   * - 150:149
+     - flatness type (0 when the flat flag is 0)
+   * - 159:151
+     - prediction vector j in block prediction mode, else 0
+
+Within a component field, sample i (0 to 3) occupies bits 12i+11 to 12i. In
+palette mode, bits 47 to 40 of component field c then carry component c of
+palette entry j, replacing the upper 8 bits of sample 3, whose lower 4 bits
+keep bits 3 to 0 of its index.
+
+Balance model
+=============
+
+The demultiplexer models the encoder's balance FIFOs. The order of mux words on
+the link follows from it alone, so it never depends on link or output timing.
+
+Counts and requests
+-------------------
+
+For each substream s the demultiplexer keeps a count c[s] in bits: the bits of
+the mux words requested for s minus the bits its lane has consumed. A word
+counts when it is requested, not when it arrives. The fill target T is a
+committed parameter in mux words.
+
+At a slice start every count is 0, and the demultiplexer makes the initial
+requests: T rounds of one request for each substream in the order 0, 1, 2, 3.
+Each request adds 64 to its count.
+
+After each group time g of the slice except the last, each lane reports the
+bits b[s] that the group time consumed (the group size, or the header step
+size for substream 0). For s = 0, 1, 2, 3 in turn, c[s] is reduced by b[s], and
+if c[s] is then below 64 T, one word is requested for s and c[s] grows by 64.
+A group time can so request up to four words, substream 0 first. The reports
+reach the model one core cycle after the group time, through a register.
+
+In Python terms, for one slice of n blocks::
+
+    count = [0, 0, 0, 0]
+    for _ in range(T):
+        for s in range(4):
+            request(s)
+            count[s] += 64
+    for g in range(4 * n):
+        bits = step_bits(g)
+        if g == 4 * n - 1:
+            break
+        for s in range(4):
+            count[s] -= bits[s]
+            if count[s] < 64 * T:
+                request(s)
+                count[s] += 64
+
+Request queue and link words
+----------------------------
+
+Requests wait in order in a request queue of 256 entries, two bits each. Each
+mux word from the link goes to the substream at the head of the queue. The
+words on the link are therefore, in order, the next 64 bits of the substream
+that each request names. A substream's bits beyond the end of its slice data
+are padding, and their value is free.
+
+The first group time of a slice waits until the last initial request is queued.
+A group time waits while the queue has fewer than four free entries after the
+requests still to be made for the previous group time.
+
+Slice end
+---------
+
+A slice ends after its last group time. Every word still assigned to the slice
+is then dropped: words in the SRAM FIFOs, in the lanes' windows and
+prefetch, in flight between the link FIFO and a lane, and the words of requests
+still queued, which the demultiplexer discards as they arrive from the link.
+The next slice then starts from zero counts.
+
+Fill target
+-----------
+
+The fill target is clamped to the range 12 to 480 words when it is committed.
+The upper limit keeps every substream FIFO within its 512 words: a substream
+holds at most T words plus the words of one group time's request in flight.
+
+The lower limit follows from the refill loop. Bits consumed in group time g are
+reported at cycle g + 1, where the request is made; the word is popped from the
+link FIFO at g + 2, written to the SRAM at g + 3, read at g + 4, captured in the
+channel register at g + 5 and merged into the window at g + 6. A lane that
+consumes the largest group in every group time uses up to 61 bits a cycle, so
+up to 6 words of a substream's count are always in the queue or in flight. Of
+the remaining count, the window must hold at least 61 bits at every step and
+the prefetch up to three words. With one word of slack for the request
+granularity and one for a link FIFO read that waits a cycle, that is 6 + 1 + 3
++ 1 + 1 = 12 words. The sustained-workload run at T = 12 measures at most 4.0
+cycles per block.
+
+Pictures and slices
+===================
+
+A picture is a number of slices, and a slice is a number of blocks, both
+committed parameters. The core starts decoding on the start command, and from
+then decodes pictures back to back. At each picture start it takes a copy of
+the committed parameter set through a request and acknowledge with the register
+file, so parameters never change inside a picture and are never taken half
+written. If no parameter set has been committed, the core waits at the picture
+start until one is.
+
+Groups within a slice leave in order: block 0 groups 0 to 3, then block 1, and
+so on. Slices and pictures follow each other with no marker in the output; the
+receiver counts groups.
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered at that edge
+   * - 0
+     - read issued to the SRAM (port B)
+   * - 1
+     - read data captured in the channel register
+   * - 2
+     - word merged into the window
+   * - 3
+     - group decoded into the group register
+   * - 4
+     - fields formatted and joined with the header
+   * - 5
+     - output register (out_valid)
+
+When a lane is waiting for a word and out_ready is high, the first group that
+uses the word leaves at edge 5, inside the bound of 7 cycles after its SRAM
+read. The bound is stated for a word that its lane was waiting for. A word that
+is prefetched while the window still holds older bits waits behind them, in a
+run of skipped groups for hundreds of cycles, and this is correct operation.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - clk_core
+     - 8.695 ns (115 MHz)
+     - demultiplexer, SRAM FIFOs, lanes, output
+   * - link
+     - clk_link
+     - 10.416 ns (96 MHz)
+     - link FIFO write side
+   * - config
+     - clk_cfg
+     - 40 ns (25 MHz)
+     - register file
+
+The three clocks are asynchronous to each other. Each domain has its own
+active-low reset, asserted asynchronously and released through a two-stage
+synchronizer in its domain. A reset of one domain also holds both sides of
+every crossing that touches it, and no port accepts a transfer while the logic
+behind it is in reset. Each reset alone has this effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - rst_link_n
+     - the link FIFO is emptied and link_ready is low during the reset. The
+       core decoder is held in reset with it: SRAM FIFOs, request queue,
+       counts and windows are flushed, out_valid is low, and after the reset
+       the core stays idle until the start command. The status flag
+       LINK_RESET is set.
+   * - rst_core_n
+     - decoder, request queue, SRAM FIFO pointers and output are cleared,
+       out_valid is low, the link FIFO is emptied and link_ready is low until
+       the core is out of reset. The core stays idle until the start command.
+       Registers keep their values.
+   * - rst_cfg_n
+     - registers and the committed set return to their reset values and no
+       cfg_ack is given during the reset. The core finishes the picture in
+       progress with its own copy of the parameters and waits for a commit
+       before the next picture.
+
+A reset of the link or core domain alone loses mux words, and the link carries
+no slice or picture marker, so the decoder never resumes mid-stream. Software
+restarts the receiver at a picture start and writes the start command.
+
+Test modes
+==========
+
+The block has full scan with eight chains: six in the core domain, one in the
+link domain and one in the config domain, so no chain crosses a clock domain.
+scan_en selects shift and also enables every clock gate. scan_mode bypasses the
+reset synchronizers, so that resets come from the ports in test. In scan shift
+all three clocks run at 40 ns from their own ports.
