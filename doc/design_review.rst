@@ -1,0 +1,117 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. The
+reviewers had no part in the plan and worked concrete cases through it. Each
+row gives the failing case they showed, its severity, the fix now in the
+specification, and the test or run that covers it. The Cover column names what
+exists in the repository; a row whose cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - With a 16-entry request queue the lanes can draw down only 12 words of
+       stock. A 1,280-block slice at 6 bpp with a 100-block run at 16 bpp
+       fills the queue after about 18 blocks of the run and averages 4.05
+       cycles per block.
+     - high
+     - 256-entry queue of 2-bit entries; a word counts as assigned when it is
+       requested.
+     - testbench run with a dense run inside a sparse slice (pending)
+   * - DR-2
+     - At a 96-bit window with half-word refill, 61-bit groups starve all
+       lanes (0.72 groups per cycle); no stall-free point below about 124
+       bits.
+     - high
+     - three-word prefetch as a queue of 32-bit halves, merging the next one
+       or two halves that fit across word boundaries.
+     - back-to-back 61-bit groups in the testbench (pending)
+   * - DR-3
+     - After a 61-bit group at 96 bits only 4 bits remain, and the next skip
+       flag and prefix need 13, so a leading-ones detector that reads only the
+       window stalls.
+     - medium
+     - the low 13 bits read by the detector come from a mux of the window and
+       the merging halves, selected by the registered fill.
+     - the same run, and placed timing of the lane loop at 96 and 160 bits
+       (pending)
+   * - DR-4
+     - In a flat region a prefetched word waits above about 96 older bits and
+       its first group leaves about 250 cycles after its read.
+     - medium
+     - the latency bound is stated for a word that its lane was waiting for.
+     - RTL assertion, fired in a starved-lane run and silent in a run of
+       skipped groups (pending)
+   * - DR-5
+     - The header lane takes steps that the component lanes' fourteen shift
+       sizes do not include.
+     - low
+     - the header window has its own shift set from the specified step sizes.
+     - header steps of every size in the testbench; header loop in the placed
+       timing report (pending)
+   * - DR-6
+     - A link reset mid-slice empties 8 queued words, and every later slice
+       starts 8 words off with no marker to realign. A core reset alone
+       restarts the model mid-stream the same way.
+     - high
+     - after either reset alone the core flushes and stays idle until the
+       start command at a picture start.
+     - each reset alone mid-slice, a restart, and an access in the first cycle
+       after each reset (pending)
+   * - DR-7
+     - A consumption report reaches the merge about six group times later, so
+       a fill target of 2 words runs at 6 cycles per block.
+     - high
+     - the specification derives the lowest fill target (12 words) and the
+       register clamps to it.
+     - sustained workload at the lowest target (pending)
+   * - DR-8
+     - A config reset mid-slice, or a fill target write while the acknowledge
+       crosses, can give the core reset values or a half-written value, and a
+       fill target of 0 deadlocks the slice start.
+     - medium
+     - a commit register copies the parameters into a committed set with a
+       valid bit, held still from request to acknowledge and taken at each
+       picture start; the fill target is clamped.
+     - a write during the crossing and a config reset mid-picture (pending)
+   * - DR-9
+     - With 32 initial requests against the queue, lanes that start while the
+       round robin is still issuing give different word orders for a prompt
+       and a late receiver.
+     - medium
+     - the first group time waits until the last initial request is queued.
+     - Murphi models at two substreams, fill target 3 and queue 4, and a
+       testbench run with more initial requests than queue entries under a
+       late link (pending)
+   * - DR-10
+     - Rails lie 9 Metal5 tracks apart and the reserved tracks 5 apart, so one
+       rail in five lies on a reserved track and two more beside one, where a
+       via landing leaves 0.01 um to the reserved wire.
+     - high
+     - only clear rails stack to the grid; the rest are tied to a clear rail
+       of the same net two rows away by Metal2 stitches.
+     - the reserved-track check, the grid check and the IR-drop figure
+       (pending)
+   * - DR-11
+     - Only the windows scale with WINDOW_BITS, so 160 bits gives about 29,600
+       cells by the unit estimates, short of 31,000.
+     - low
+     - none: the parameter is set to come nearest the size within its range,
+       and the outline follows the measured area at RTL freeze.
+     - first synthesis counts at 96, 128 and 160 bits (pending)
+   * - DR-12
+     - The SRAM data and mask inputs need about 1.0 ns of hold at the slow
+       corner and 0.4 ns at the fast one, and the read path has 1.15 ns of
+       slack at zero skew, so an early SRAM clock only costs hold.
+     - low
+     - SRAM clock pins balanced with the read registers; delay cells on the
+       SRAM inputs.
+     - hold at both corners in the first full sign-off run (pending)

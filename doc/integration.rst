@@ -1,0 +1,86 @@
+=================
+Integration notes
+=================
+
+vdcm_edec is delivered as a hard block for the panel timing controller's top
+level. This document gives what the top level needs to place, connect, time
+and verify it. The ports and registers are specified in the vdcm_edec
+interface, and the function in the vdcm_edec specification.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Use
+   * - GDS
+     - make gds
+     - layout, merged with the kit's cells and SRAMs
+   * - netlist
+     - make views
+     - final Verilog netlist with scan, for gate simulation and equivalence
+   * - LEF abstract
+     - make views
+     - pins on Metal2 and Metal3, supply pins on TopMetal1, obstructions
+   * - Liberty
+     - make views
+     - timing model at the slow, typical and fast corners, one session a
+       corner
+   * - SPEF
+     - make views
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints/
+     - func and shift modes
+   * - pin order
+     - flow/pin_order.cfg
+     - pin order by edge
+
+Placement at the top level
+==========================
+
+The block is a rectangle of 3:2 with a keep-out at its northeast corner, a
+fifth of the width by a quarter of the height. The chip's trim fuse bank for
+gamma and panel timing sits in that corner. The keep-out holds no cell, wire or
+grid shape of the block on any layer, and the top level may use it freely.
+
+The link input pins lie on the west edge, so the block goes beside the eDP
+receiver with the receiver to its west. The output pins lie on the east edge
+below the keep-out and face the reconstruction block. The register port,
+clocks, resets and scan pins lie on the south edge.
+
+Routing over the block
+======================
+
+Signals of the block use Metal1 to Metal5. Metal5 and TopMetal1 carry the
+block's power grid. TopMetal2 belongs to the chip. One Metal5 track in five,
+counted from the block's first Metal5 track, is kept empty across the whole
+block for the chip's own routing.
+
+Power
+=====
+
+The block's supply pins VDD and VSS are TopMetal1 straps running north and
+south. The chip's TopMetal2 grid connects to them. The static IR drop limit of
+3% per rail is shared between the block and the chip, since their drops add.
+
+Clocks and resets
+=================
+
+clk_core, clk_link and clk_cfg are asynchronous to each other and each has its
+own active-low reset, asserted asynchronously and released inside the block.
+The top level can release the resets in any order. A reset of the link or core
+domain alone stops decoding until software writes the start command at a
+picture start, with the receiver restarted at that picture.
+
+Test
+====
+
+The block has eight scan chains, scan_in[i] to scan_out[i]. Chains 0 to 5 are
+in the core domain, chain 6 in the link domain and chain 7 in the config
+domain. In shift mode each clock runs at 40 ns from its own port, scan_en is 1
+and scan_mode is 1. scan_mode also makes every reset come straight from its
+port.
