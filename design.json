@@ -33,7 +33,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls", "+test=dense", "+test=biggroups", "+test=skipped",
+                 "+test=headers", "+test=resets", "+test=registers", "+test=fill"]
   },
   "spec": "doc/spec.rst",
   "model": "model/edec_model.py",
