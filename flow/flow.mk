@@ -1,0 +1,83 @@
+# floorplan, power grid, scan and placement of vdcm_edec
+# PNR, the place-and-route command, comes from tools/tools.mk.
+-include tools/tools.mk
+
+DESIGN_NETLIST ?= build/vdcm_edec/synth/vdcm_edec.v
+DESIGN_SDC ?= constraints/vdcm_edec_func.sdc
+FLOW_BUILD ?= build/vdcm_edec
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+
+FLOW_SETUP := flow/setup.tcl
+FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
+SWAP_DB := $(FLOW_BUILD)/scan/scan_swap.odb
+PDN_DB := $(FLOW_BUILD)/pdn/pdn.odb
+GPL1_DB := $(FLOW_BUILD)/place/gpl1.odb
+STITCH_DB := $(FLOW_BUILD)/scan/scan_stitch.odb
+PLACE_DB := $(FLOW_BUILD)/place/place.odb
+
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place checks-placed FORCE
+
+floorplan: $(FLOORPLAN_DB)
+scan_swap: $(SWAP_DB)
+pdn: $(PDN_DB)
+gpl1: $(GPL1_DB)
+scan_stitch: $(STITCH_DB)
+place: $(PLACE_DB) $(FLOW_BUILD)/place/place.png
+
+# content stamps
+# a stamp is rewritten only when the content of its inputs changes, so a stage
+# whose inputs were only touched is not run again
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(@D)
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$(@D) DESIGN_NETLIST=$(DESIGN_NETLIST) DESIGN_SDC=$(DESIGN_SDC) \
+	    $(or $(PNR),$(error PNR is not set, see tools/tools.mk)) -exit $(2) > $(@D)/$(notdir $(basename $@)).log 2>&1 \
+	    || (tail -20 $(@D)/$(notdir $(basename $@)).log; exit 1)
+endef
+
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(FLOW_SETUP) flow/floorplan.tcl $(DESIGN_NETLIST) FORCE
+	$(write_stamp)
+$(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan/inputs.sha256
+	$(call run_stage,,flow/floorplan.tcl)
+
+$(FLOW_BUILD)/scan/swap_inputs.sha256: $(FLOW_SETUP) flow/scan_swap.tcl $(FLOORPLAN_DB) FORCE
+	$(write_stamp)
+$(SWAP_DB): $(FLOW_BUILD)/scan/swap_inputs.sha256
+	$(call run_stage,$(FLOORPLAN_DB),flow/scan_swap.tcl)
+
+$(FLOW_BUILD)/pdn/inputs.sha256: $(FLOW_SETUP) flow/pdn.tcl $(SWAP_DB) FORCE
+	$(write_stamp)
+$(PDN_DB): $(FLOW_BUILD)/pdn/inputs.sha256
+	$(call run_stage,$(SWAP_DB),flow/pdn.tcl)
+
+$(FLOW_BUILD)/place/gpl1_inputs.sha256: $(FLOW_SETUP) flow/gpl1.tcl $(PDN_DB) FORCE
+	$(write_stamp)
+$(GPL1_DB): $(FLOW_BUILD)/place/gpl1_inputs.sha256
+	$(call run_stage,$(PDN_DB),flow/gpl1.tcl)
+
+$(FLOW_BUILD)/scan/stitch_inputs.sha256: $(FLOW_SETUP) flow/scan_stitch.tcl $(GPL1_DB) FORCE
+	$(write_stamp)
+$(STITCH_DB): $(FLOW_BUILD)/scan/stitch_inputs.sha256
+	$(call run_stage,$(GPL1_DB),flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/place/place_inputs.sha256: $(FLOW_SETUP) flow/place.tcl $(STITCH_DB) $(DESIGN_SDC) FORCE
+	$(write_stamp)
+$(PLACE_DB): $(FLOW_BUILD)/place/place_inputs.sha256
+	$(call run_stage,$(STITCH_DB),flow/place.tcl)
+
+# picture
+# openroad reads the layout as DEF and draws it offscreen
+$(FLOW_BUILD)/place/place.png: $(PLACE_DB) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/place.def IMAGE_PNG=$@ \
+	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/place/image.log 2>&1
+
+checks-placed: $(PLACE_DB)
+	$(PYTHON_EXE) checks/padding.py $(FLOW_BUILD)/place/place.def
+	$(PYTHON_EXE) checks/reserved_tracks.py $(FLOW_BUILD)/place/place.def
+	$(PYTHON_EXE) checks/floorplan.py --floorplan $(FLOW_BUILD)/floorplan/floorplan.def $(FLOW_BUILD)/place/place.def

@@ -1,0 +1,38 @@
+source [file dirname [info script]]/setup.tcl
+read_checkpoint
+read_sdc $::env(DESIGN_SDC)
+
+# wires and derates
+# 5% OCV on cells and nets, early and late, as sign-off times it. clocks stay
+# ideal until the tree is built.
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# global placement
+pad_wide_cells
+global_placement -timing_driven -routability_driven -density 0.60
+estimate_parasitics -placement
+write_checkpoint place_global
+
+# electrical repair and legalization
+repair_design
+pad_wide_cells
+detailed_placement
+# a failed legality check is reported and the checkpoint still written, so
+# that the fault can be seen in the layout
+if {[catch {check_placement -verbose -report_file_name $stage_output/check_placement.json} fault]} {
+    puts "check_placement: $fault"
+}
+estimate_parasitics -placement
+
+# slow-corner timing with ideal clocks
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 1 -format end
+report_tns
+report_wns
+report_design_area
+
+write_checkpoint place
