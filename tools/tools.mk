@@ -1,0 +1,56 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+PNR := $(LAYPNR)
+SIMULATOR := $(POPPY)
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(SYNTH_INPUTS) tools/synth.tcl
+$(SYNTH_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(GATESYN) --version | head -1) window=$(WINDOW_BITS) kit=$(KIT_REF)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(WINDOW_BITS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/cell_counts.tsv: $(SYNTH_NETLIST)
+	$(GATESYN) counts --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --top $(DESIGN) -o $@ $<
+
+# equivalence of the last netlist against the RTL
+# the checker refuses paths through the build link and inputs in its own folder,
+# so it runs in the resolved folder with its inputs one level down
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+EQCHECK_DIR := $(shell readlink -f build)/$(DESIGN)/eqcheck$(WINDOW_DIR)
+EQCHECK_PASS := $(EQCHECK_DIR)/pass
+EQCHECK_REF_OPTIONS := --top $(DESIGN) --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --remove-port scan_out \
+    $(if $(WINDOW_BITS),-G WINDOW_BITS=$(WINDOW_BITS))
+
+$(EQCHECK_DIR)/inputs.sha256: STAMP_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) tools/$(DESIGN)_eqcheck.yaml
+$(EQCHECK_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(EQCHECK) --version | head -1) $(EQCHECK_REF_OPTIONS)
+
+$(EQCHECK_PASS): $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
+	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/work $@
+	mkdir -p $(EQCHECK_DIR)/in
+	cp $(SLOW_CELL_LIB) $(EQCHECK_DIR)/in/cells.lib
+	cp $(SLOW_SRAM_LIB) $(EQCHECK_DIR)/in/sram.lib
+	if [ -d $(EQCHECK_HINTS) ]; then cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages; else mkdir $(EQCHECK_DIR)/in/stages; fi
+	$(GATESYN) ref $(EQCHECK_REF_OPTIONS) --threads 8 -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	perl -0pe 's/(module $(DESIGN)\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput(\s+\[7:0\]\s+scan_out\s*;)/wire$$1/' \
+	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	cp tools/$(DESIGN)_eqcheck.yaml $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
+endif
