@@ -17,3 +17,55 @@ sdc = ["constraints/vdcm_edec_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vdcm_edec_shift.sdc"]
+
+# shift mode ports
+# the functional ports only follow the shifting flops in shift, so they keep their functional budgets
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the tester drives and strobes the scan ports beside the register port at the same 25 MHz,
+# so they take its 18 ns budget in shift. in func they carry no data and get the whole period
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10
