@@ -142,6 +142,7 @@ module output_stage (
   logic [1:0]   skid_head;
   logic [1:0]   skid_tail;
   logic [159:0] skid_data [SKID_DEPTH];
+  logic [159:0] skid_front;
   logic [SKID_DEPTH-1:0] skid_write;
   logic [SKID_DEPTH-1:0] skid_clk;
   logic         out_clk;
@@ -198,9 +199,17 @@ module output_stage (
     .gated_clk   (out_clk)
   );
 
+  always_comb begin
+    case (skid_head)
+      2'd1:    skid_front = skid_data[1];
+      2'd2:    skid_front = skid_data[2];
+      default: skid_front = skid_data[0];
+    endcase
+  end
+
   always_ff @(posedge out_clk) begin
     if (skid_count != 2'd0) begin
-      out_data <= skid_data[skid_head];
+      out_data <= skid_front;
     end else begin
       out_data <= format_data;
     end
