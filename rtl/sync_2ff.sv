@@ -1,0 +1,25 @@
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_q1;
+  logic [WIDTH-1:0] sync_q2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_q1 <= '0;
+      sync_q2 <= '0;
+    end else begin
+      sync_q1 <= d;
+      sync_q2 <= sync_q1;
+    end
+  end
+
+  assign q = sync_q2;
+
+endmodule
