@@ -44,6 +44,12 @@ if {$window_bits ne ""} {
 
 # constraints
 read_sdc -read_dir /opt/signoff constraints/vdcm_edec_func.sdc
+
+# synthesis aims 5% past the late derate of the layout, because wires and
+# repair after placement take a share of the period that the estimate misses
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 synthesize -stages $out_dir/stages

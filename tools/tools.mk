@@ -38,7 +38,9 @@ EQCHECK_REF_OPTIONS := --top $(DESIGN) --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_
 $(EQCHECK_DIR)/inputs.sha256: STAMP_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) tools/$(DESIGN)_eqcheck.yaml
 $(EQCHECK_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(EQCHECK) --version | head -1) $(EQCHECK_REF_OPTIONS)
 
-$(EQCHECK_PASS): $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
+$(EQCHECK_DIR)/inputs.sha256: $(EQCHECK_NETLIST)
+
+$(EQCHECK_PASS): $(EQCHECK_DIR)/inputs.sha256
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/work $@
 	mkdir -p $(EQCHECK_DIR)/in
 	cp $(SLOW_CELL_LIB) $(EQCHECK_DIR)/in/cells.lib
