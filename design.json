@@ -40,7 +40,7 @@
   "model": "model/edec_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/vdcm_edec_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/vdcm_edec_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_block", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
