@@ -265,7 +265,9 @@ ignore writes. An unmapped address reads 0 and ignores writes.
 BUSY is the core's state through a two-stage synchronizer, so it can trail the
 core by up to three clk_cfg cycles. LINK_RESET is set while rst_link_n is
 asserted and stays set until software writes 1 to it; a write of 1 while the
-link is still in reset leaves it set.
+link is still in reset leaves it set. At power-up LINK_RESET therefore reads 1
+when rst_link_n is released later than about two clk_cfg cycles before
+rst_cfg_n, and software clears it before its first start command.
 
 Commit and picture start
 ------------------------
@@ -280,7 +282,8 @@ register file answers it only while COMMITTED is 1, and holds the committed set
 still from the request to the end of its acknowledge. A commit written in that
 time is held (COMMIT_PENDING) and carried out when the acknowledge ends, so the
 core takes the set committed before its request and the new set applies from
-the next picture. A reset of the config domain clears COMMITTED: the core
+the next picture. The held commit copies the working registers as they are when
+it is carried out, parameter writes made in the meantime included. A reset of the config domain clears COMMITTED: the core
 finishes the picture in progress with its own copy and waits at the next
 picture start for a commit.
 
@@ -314,6 +317,10 @@ Requests that meet
      - held in START_PENDING until the core is idle
    * - START write and a core or link reset
      - held in START_PENDING until both domains are out of reset
+   * - core or link reset within about three clk_cfg cycles after the core
+       took a start command
+     - START_PENDING may not yet be cleared, and the core then takes the same
+       command again once it leaves reset
    * - link word and a slice end
      - the words of queued requests are discarded as they arrive; the
        order is fixed by the balance model, not by the timing

@@ -244,7 +244,9 @@ A slice ends after its last group time. Every word still assigned to the slice
 is then dropped: words in the SRAM FIFOs, in the lanes' windows and
 prefetch, in flight between the link FIFO and a lane, and the words of requests
 still queued, which the demultiplexer discards as they arrive from the link.
-The next slice then starts from zero counts.
+The FIFOs and windows are flushed once the demultiplexer has written its last
+word of the slice, and the next slice then starts from zero counts, a few
+cycles after the last group time.
 
 Fill target
 -----------
@@ -256,14 +258,16 @@ holds at most T words plus the words of one group time's request in flight.
 The lower limit follows from the refill loop. Bits consumed in group time g are
 reported at cycle g + 1, where the request is made; the word is popped from the
 link FIFO at g + 2, written to the SRAM at g + 3, read at g + 4, captured in the
-channel register at g + 5 and merged into the window at g + 6. A lane that
-consumes the largest group in every group time uses up to 61 bits a cycle, so
-up to 6 words of a substream's count are always in the queue or in flight. Of
-the remaining count, the window must hold at least 61 bits at every step and
-the prefetch up to three words. With one word of slack for the request
-granularity and one for a link FIFO read that waits a cycle, that is 6 + 1 + 3
-+ 1 + 1 = 12 words. The sustained-workload run at T = 12 measures at most 4.0
-cycles per block.
+channel register at g + 5 and merged at g + 6. A request can also wait one
+cycle behind the request of another substream from the same group time. A lane
+that takes the largest group in every group time uses up to 61 bits a cycle,
+so up to 7 words of its count are in the queue or in flight. Of the bits held
+in the window, prefetch and SRAM FIFO, the window must have 61 at every step
+and a word read from the FIFO needs two cycles to arrive, so 3 x 61 = 183 bits
+(3 words) must be held. With one word for the request granularity and one for
+a link FIFO read that waits a cycle, that is 7 + 3 + 1 + 1 = 12 words. The
+derivation assumes that the link keeps the link FIFO from running empty, which
+holds for any stream whose rate is within the link's 64 bits per link cycle.
 
 Pictures and slices
 ===================
@@ -279,6 +283,24 @@ start until one is.
 Groups within a slice leave in order: block 0 groups 0 to 3, then block 1, and
 so on. Slices and pictures follow each other with no marker in the output; the
 receiver counts groups.
+
+Bit window
+==========
+
+Each lane keeps a window of WINDOW_BITS bits (a parameter of 96 to 160, set to
+128) and a fill count, and a prefetch queue of up to seven 32-bit halves (three
+and a half mux words) beyond the window. A read is issued when the halves held
+after this cycle's merge, plus two for each read in flight, come to at most
+five. Each cycle the window takes the next one or two halves that fit above its
+fill, whatever word they came from. The decoder reads the window and the halves
+being merged as one view, so a group can use bits merged in the same cycle.
+With this rule the window holds at least WINDOW_BITS - 31 bits at every step
+while its FIFO has data.
+
+A component lane can take a group time when its window view holds at least 61
+bits, and the header lane when it holds at least 29, whatever the next group's
+size. The words of requests made after a slice's data pad every substream, so
+this never waits at a slice end.
 
 Pipeline and latency
 ====================
