@@ -117,8 +117,11 @@ set macro_east [expr {$column_x(hi) + $macro_width}]
 if {$macro_east > $keep_out_x} {
     error "macro block ends at $macro_east, past the keep-out at $keep_out_x"
 }
-if {$row_y(3) < 380.0} {
-    error "south band is only $row_y(3) um high"
+# the south band takes the register file, the reset synchronizers and the
+# clock entry, so it must be at least as high as a channel
+set south_band [expr {$row_y(3) - $margin_y}]
+if {$south_band < $channel} {
+    error "south band is only $south_band um high"
 }
 
 foreach inst $macros {
