@@ -34,8 +34,10 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a stage first removes its old checkpoint, so that a failed run leaves none behind
 define run_stage
 	@mkdir -p $(@D)
+	@rm -f $@ $(basename $@).def
 	STAGE_INPUT=$(1) STAGE_OUTPUT=$(@D) DESIGN_NETLIST=$(DESIGN_NETLIST) DESIGN_SDC=$(DESIGN_SDC) \
 	    $(or $(PNR),$(error PNR is not set, see tools/tools.mk)) -exit $(2) > $(@D)/$(notdir $(basename $@)).log 2>&1 \
 	    || (tail -20 $(@D)/$(notdir $(basename $@)).log; exit 1)

@@ -156,10 +156,14 @@ puts "DR-10: removed $removed vias and patches of stacks on rails at reserved tr
 # Metal2 stitches
 # each stitch runs four Metal2 tracks west of the stack at a TopMetal1 strap,
 # from the blocked rail to the clear rail two rows up or down.
+# a stitch ends at the two rail centres, where Via1 pads of its own width
+# close it. an end that reached past a channel's first rail would lie in the
+# row slot that the SRAM below fills in part, and the legality check counts
+# any Metal2 there as a blockage over the SRAM.
 set metal2 [$tech findLayer Metal2]
 set via1 [$tech findVia Via1_YX]
 set metal2_pitch [expr {round(0.48 * $dbu)}]
-set stitch_half [expr {round(0.15 * $dbu)}]
+set stitch_half [expr {round(0.145 * $dbu)}]
 set stitches 0
 set long_stitches 0
 array set connected {}
@@ -199,8 +203,8 @@ foreach net_name {VDD VSS} {
             set stitch_x [expr {(($x / $metal2_pitch) - 4) * $metal2_pitch}]
             set low [expr {min($y, $target)}]
             set high [expr {max($y, $target)}]
-            odb::dbSBox_create $swire $metal2 [expr {$stitch_x - $stitch_half}] [expr {$low - $stitch_half}] \
-                [expr {$stitch_x + $stitch_half}] [expr {$high + $stitch_half}] STRIPE
+            odb::dbSBox_create $swire $metal2 [expr {$stitch_x - $stitch_half}] $low \
+                [expr {$stitch_x + $stitch_half}] $high STRIPE
             odb::dbSBox_create $swire $via1 $stitch_x $y STRIPE
             odb::dbSBox_create $swire $via1 $stitch_x $target STRIPE
             incr stitches

@@ -20,11 +20,9 @@ write_checkpoint place_global
 repair_design
 pad_wide_cells
 detailed_placement
-# a failed legality check is reported and the checkpoint still written, so
-# that the fault can be seen in the layout
-if {[catch {check_placement -verbose -report_file_name $stage_output/check_placement.json} fault]} {
-    puts "check_placement: $fault"
-}
+# an illegal placement stops the stage before it writes its checkpoint. the
+# report file gives each fault with its box.
+check_placement -verbose -report_file_name $stage_output/check_placement.json
 estimate_parasitics -placement
 
 # slow-corner timing with ideal clocks
