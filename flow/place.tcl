@@ -2,13 +2,10 @@ source [file dirname [info script]]/setup.tcl
 read_checkpoint
 read_sdc $::env(DESIGN_SDC)
 
-# wires and derates
-# 5% OCV on cells and nets, early and late, as sign-off times it. clocks stay
-# ideal until the tree is built.
+# wire estimate
+# derates, uncertainty and ideal clocks come from the SDC alone
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 
 # global placement
 pad_wide_cells
