@@ -101,6 +101,39 @@ proc connect_scan_input {iterm net} {
     $iterm connect $net
 }
 
+# the constant that drove a scan output comes through a buffer from a tie net
+# that SRAM inputs share. only the cells and nets that nothing reads any more go.
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        set driver $iterm
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} {
+        return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} {
+        error "[$inst getName] drove a scan output and has no other load"
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+        remove_unread $input
+    }
+}
+
 proc output_net {inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -150,19 +183,12 @@ dict for {flop_domain chain_list} $chains_of_domain {
             set previous [output_net $inst]
         }
 
-        # scan_out takes the last Q. the constant that drove it goes with its net.
+        # scan_out takes the last Q
         set old [$scan_out getNet]
         $scan_out disconnect
         $scan_out connect $previous
         if {$old ne "NULL"} {
-            foreach iterm [$old getITerms] {
-                set driver [$iterm getInst]
-                $iterm disconnect
-                if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            odb::dbNet_destroy $old
+            remove_unread $old
         }
         puts [format "scan chain %d: %s domain, %d flops, ends at %s" $chain $flop_domain [llength $links] \
             [[lindex $links end] getName]]
