@@ -140,6 +140,16 @@ foreach inst $macros {
     $inst setPlacementStatus FIRM
 }
 
+# clock corridor
+# the core clock trunk runs north in a strip east of the macro block, where
+# the channels also open into the east region. a soft blockage keeps global
+# placement out of the strip and still lets the tree builder and legalization
+# put cells there.
+set corridor 30.0
+set blockage [odb::dbBlockage_create $block [expr {round($macro_east * $dbu)}] [expr {round($row_y(3) * $dbu)}] \
+    [expr {round(($macro_east + $corridor) * $dbu)}] [expr {round($core_top * $dbu)}]]
+$blockage setSoft
+
 # rows
 # rows under and beside the macros go, and so do those in the 20 um gap
 # between rows 1 and 2.
