@@ -1,5 +1,5 @@
 module vdcm_edec #(
-  parameter int WINDOW_BITS = 128
+  parameter int WINDOW_BITS = 160
 ) (
   input  logic         clk_core,
   input  logic         clk_link,
