@@ -50,7 +50,7 @@ slices follow each other without end.
    * - lane window and prefetch (words)
      - 2
      - 2
-     - window plus 3
+     - window plus seven 32-bit halves
    * - encoder lead over the decoder (group times)
      - 3
      - not modelled

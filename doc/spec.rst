@@ -248,6 +248,19 @@ The FIFOs and windows are flushed once the demultiplexer has written its last
 word of the slice, and the next slice then starts from zero counts, a few
 cycles after the last group time.
 
+Rules from the model check
+--------------------------
+
+The balance model was model-checked at two substreams, a fill target of three
+words and a queue of four entries (the Balance model check document). The
+rules that the check needed are part of this specification: initial requests
+are pushed one per cycle whenever the queue has a free entry; the report
+register is loaded only by a group time and never by the last of a slice; the
+link FIFO is popped while a discard is pending or the queue is not empty, with
+discards first; the discard count is loaded at a slice end, never added to; and
+a word in the write register is written at the next edge whatever the read
+port of its FIFO does.
+
 Fill target
 -----------
 
