@@ -319,9 +319,10 @@ class Def:
                 last = point
                 continue
             if token == "RECT":
-                dx1, dy1, dx2, dy2 = int(tokens[index + 2]), int(tokens[index + 3]), int(tokens[index + 6]), int(tokens[index + 7])
+                # RECT ( dx1 dy1 dx2 dy2 ), relative to the last point
+                dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
                 items.append(("rect", layer, last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2, None))
-                index += 9
+                index += 7
                 continue
             if token == "VIRTUAL":
                 index += 1
