@@ -16,7 +16,7 @@ GPL1_DB := $(FLOW_BUILD)/place/gpl1.odb
 STITCH_DB := $(FLOW_BUILD)/scan/scan_stitch.odb
 PLACE_DB := $(FLOW_BUILD)/place/place.odb
 
-.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place checks-placed FORCE
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place layout-picture checks-placed FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan_swap: $(SWAP_DB)
@@ -78,6 +78,12 @@ $(PLACE_DB): $(FLOW_BUILD)/place/place_inputs.sha256
 $(FLOW_BUILD)/place/place.png: $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/place.def IMAGE_PNG=$@ \
 	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/place/image.log 2>&1
+
+# the README picture, 600 pixels wide, is committed with this rule
+layout-picture: doc/layout_placed.png
+doc/layout_placed.png: $(PLACE_DB) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/place.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
+	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/place/image_doc.log 2>&1
 
 checks-placed: $(PLACE_DB)
 	$(PYTHON_EXE) checks/padding.py $(FLOW_BUILD)/place/place.def

@@ -5,11 +5,30 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal5 TopMetal1} {
-    gui::set_display_controls "Layers/$layer" visible true
+# view
+# set_display_controls needs the GUI, so the controls go to save_image itself.
+# cells show as placement density, which stays readable at any width, and
+# Metal2 and Metal3 carry the pins and the keep-out's obstructions.
+set view {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" || [$layer getType] eq "CUT"} {
+        set shown [expr {[$layer getName] in {Metal2 Metal3}}]
+        lappend view -display_option [list "Layers/[$layer getName]" $shown]
+    }
 }
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -width 1600 $::env(IMAGE_PNG)
+lappend view -display_option [list "Misc/Instances/Names" false]
+lappend view -display_option [list "Heat Maps/Placement Density" true]
+
+# picture area
+# the die with a margin for the pins. given only a width, save_image sizes
+# the scene itself and rounds the picture a pixel short.
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+set die [[ord::get_db_block] getDieArea]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set margin 40.0
+set area [list -$margin -$margin \
+    [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
+save_image -area $area -width $width {*}$view $::env(IMAGE_PNG)
