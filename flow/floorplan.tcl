@@ -140,15 +140,22 @@ foreach inst $macros {
     $inst setPlacementStatus FIRM
 }
 
-# clock corridor
-# the core clock trunk runs north in a strip east of the macro block, where
-# the channels also open into the east region. a soft blockage keeps global
-# placement out of the strip and still lets the tree builder and legalization
-# put cells there.
-set corridor 30.0
-set blockage [odb::dbBlockage_create $block [expr {round($macro_east * $dbu)}] [expr {round($row_y(3) * $dbu)}] \
-    [expr {round(($macro_east + $corridor) * $dbu)}] [expr {round($core_top * $dbu)}]]
-$blockage setSoft
+# column gap
+# the gap between the two SRAM columns is the only way north and south inside
+# the macro block, and cells placed in it take its tracks. soft blockages
+# beside the macros keep global placement out of it and leave the channels
+# open for the read and write registers.
+set gap_west [expr {round(($column_x(lo) + $macro_width) * $dbu)}]
+set gap_east [expr {round($column_x(hi) * $dbu)}]
+set beside_macros [list \
+    $row_y(3) [expr {$row_y(3) + $macro_height}] \
+    $row_y(2) [expr {$row_y(1) + $macro_height}] \
+    $row_y(0) [expr {$row_y(0) + $macro_height}]]
+foreach {low high} $beside_macros {
+    set blockage [odb::dbBlockage_create $block $gap_west [expr {round($low * $dbu)}] \
+        $gap_east [expr {round($high * $dbu)}]]
+    $blockage setSoft
+}
 
 # rows
 # rows under and beside the macros go, and so do those in the 20 um gap
