@@ -7,6 +7,11 @@ read_sdc $::env(DESIGN_SDC)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 
+# port buffers
+# every switching port gets a buffer of its own, so that no register drives
+# the wire to a pin. clocks and the constant scan controls are left out.
+buffer_ports
+
 # global placement
 pad_wide_cells
 global_placement -timing_driven -routability_driven -density 0.60
