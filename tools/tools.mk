@@ -55,4 +55,21 @@ $(EQCHECK_PASS): $(EQCHECK_DIR)/inputs.sha256
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
+# four-state simulation of the control outputs after each reset, on the RTL with
+# the kit's cell and SRAM models; XCHECK_DIR moves its folder
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_SEED ?= 1
+XCHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(POPPY) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 4 --cache $(XCHECK_DIR)/cache \
+	    --top xcheck_tb --seed $(XCHECK_SEED) $(addprefix -v ,$(XCHECK_MODELS)) $(RTL_FILES) tb/xcheck_tb.sv \
+	    > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; tail -3 $(XCHECK_DIR)/xcheck.log; exit $$status
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
 endif
