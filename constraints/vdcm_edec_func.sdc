@@ -59,18 +59,18 @@ set_output_delay {*}$cfg_clock -min 0.0 [get_ports {cfg_rdata* cfg_ack}]
 
 # scan ports
 # chains 0 to 5 are clocked by clk_core, chain 6 by clk_link and chain 7 by clk_cfg.
-# the ports carry no data in this mode, so each chain's pair is given the whole period of its clock
-set_input_delay {*}$core_clock -max 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+# nothing reads them in this mode, so each pair gets a nominal 1 ns against its own clock
+set_input_delay {*}$core_clock -max 1.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core_clock -max 1.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$link_clock -max 0.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$link_clock -max 1.0 [get_ports {scan_in[6]}]
 set_input_delay {*}$link_clock -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay {*}$link_clock -max 0.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$link_clock -max 1.0 [get_ports {scan_out[6]}]
 set_output_delay {*}$link_clock -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay {*}$cfg_clock -max 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_clock -max 1.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_clock -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_clock -max 0.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_clock -max 1.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # resets

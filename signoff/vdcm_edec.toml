@@ -10,6 +10,11 @@ gds = "build/vdcm_edec/final/vdcm_edec.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the kit's own technology LEF, whose TopVia1 rule keeps the Metal5 enclosure
+# that the DRC deck asks for; the layout is made with it
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdcm_edec_func.sdc"]
@@ -45,7 +50,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # the tester drives and strobes the scan ports beside the register port at the same 25 MHz,
-# so they take its 18 ns budget in shift. in func they carry no data and get the whole period
+# so they take its 18 ns budget in shift. in func nothing reads them, and a nominal 1 ns keeps them timed
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -61,11 +66,11 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 load_ff = 10
