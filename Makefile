@@ -41,3 +41,29 @@ eqcheck: $(EQCHECK_PASS)
 
 early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out build/signoff/early
+
+# checks of the placed design
+# unconstrained endpoints, SDC names that match nothing, illegal macros and
+# unconnected supplies each stop the flow here
+FLOW_CHECK_DIR := $(BUILD)/check_placed
+PLACED_NETLIST := $(FLOW_CHECK_DIR)/$(DESIGN)_placed.v
+
+.PHONY: flow-check ci
+flow-check: $(PLACE_DB)
+	@mkdir -p $(FLOW_CHECK_DIR)
+	STAGE_INPUT=$(PLACE_DB) STAGE_OUTPUT=$(FLOW_CHECK_DIR) DESIGN_SDC=$(FUNC_SDC) \
+	    $(PNR) -exit flow/check_placed.tcl > $(FLOW_CHECK_DIR)/check.log 2>&1 \
+	    || { grep -E 'fault|findings|FLOW CHECK|Error' $(FLOW_CHECK_DIR)/check.log; exit 1; }
+	@if grep -E 'WARNING STA-' $(FLOW_CHECK_DIR)/check.log; then echo "constraint warnings above"; exit 1; fi
+	grep -E 'findings|macros:|supply faults|FLOW CHECK' $(FLOW_CHECK_DIR)/check.log
+
+# continuous integration
+# the function checks, the flow through placement with its checks, equivalence
+# of the placed netlist, the early sign-off run on the placed DEF, and the
+# four-state check
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place flow-check checks-placed
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out build/signoff/early_place
+	$(MAKE) xcheck
