@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and the 0.26 ns setup uncertainty; before the
+clock tree they are taken with ideal clocks. Area is the standard-cell area
+without the eight SRAMs (1,205,201 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `synthesis at three window sizes <synth-window-2026-12-19.rst>`_
+     - 527b3d6
+     - synthesis
+     - +0.07 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 399,870 / 426,539 / 458,466
+   * - `placement of the 160-bit design <place-2026-12-19/record.rst>`_
+     - 50d21ab
+     - detailed placement
+     - +0.93 (clk_core)
+     - 0
+     - -0.50 (ideal clocks)
+     - 1 track
+     - not routed
+     - 562,362
