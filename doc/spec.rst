@@ -397,11 +397,184 @@ A reset of the link or core domain alone loses mux words, and the link carries
 no slice or picture marker, so the decoder never resumes mid-stream. Software
 restarts the receiver at a picture start and writes the start command.
 
-Test modes
+Floorplan
+=========
+
+The block is one flat level. Its outline is a 3:2 rectangle with a keep-out of
+a fifth of the die's width by a quarter of its height at the northeast corner,
+where the chip's trim fuse bank sits. The keep-out is free of cells, wires and
+grid on every layer.
+
+Outline
+-------
+
+The outline follows from a starting utilization of 52%: standard cells and
+macros over the core less the keep-out, with the padding of the manufacturability
+rule left out. The core is set in from the die by 21 sites (10.08 um) on the
+east and west and 3 rows (11.34 um) on the north and south, so that it starts
+on the site and Metal5 track grids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - standard-cell area after synthesis
+     - 458,738 um2
+     - measured, WINDOW_BITS = 160
+   * - macro area
+     - 1,205,201 um2
+     - 8 x 685.49 x 219.77 um
+   * - core less keep-out at 52%
+     - 3,199,883 um2
+     - (458,738 + 1,205,201) / 0.52
+   * - core
+     - 2,253.12 x 1,493.10 um
+     - 3:2 die, keep-out share taken off
+   * - die
+     - 2,273.28 x 1,515.78 um
+     - core plus margins
+   * - keep-out inside the core
+     - 445.0 x 370.4 um
+     - a fifth of the width by a quarter of the height, on the site and row
+       grids
+
+The padding of one site on each side of every cell with five or more signal
+pins adds about one point of utilization (53.05% at the start).
+
+Macros and regions
+------------------
+
+The eight SRAMs stand as strips in two columns, bits 31:0 west and bits 63:32
+east, and four rows, one per substream, from substream 0 at the north edge.
+Rows 0 and 1 face each other across channel A and rows 2 and 3 across channel
+B, so every row's pin edge meets a channel; rows 0 and 2 are placed R0 and rows
+1 and 3 MX. Rows 1 and 2 stand back to back about 20 um apart, with no cell
+rows between them. Each channel is about 120 um high and holds the read data
+registers at the macro pins, the write data and address registers and the
+tie-offs. The macro block starts about 160 um from the west edge of the core,
+and the columns stand about 30 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west column, beside the link pins
+     - link FIFO, demultiplexer, write bus to both channels
+   * - macro block
+     - eight SRAMs, channels A and B
+   * - east region, below the keep-out
+     - header lane and lane 1 beside channel A, lanes 2 and 3 beside
+       channel B, output stage at the east edge
+   * - south band
+     - register file beside the register port pins, reset synchronizers, clock
+       entry
+
+Every route over a macro runs on Metal5, since the macros block Metal1 to
+Metal4, so vertical connections pass through the west column, the gap between
+the columns or the east region. Soft placement blockages keep cells out of the
+gap between the columns beside the macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - link_data, link_valid, link_ready
+   * - east, below the keep-out
+     - out_data, out_valid, out_ready
+   * - south
+     - cfg_*, clk_core, clk_link, clk_cfg, rst_core_n, rst_link_n, rst_cfg_n,
+       scan_en, scan_mode, scan_in, scan_out
+
+Signals route on Metal1 to Metal5. Metal5 and TopMetal1 carry the grid, and
+TopMetal2 belongs to the chip.
+
+Clock trees
+===========
+
+Each clock enters on the south edge. The core tree runs north between the macro
+block and the east region and west along both channels to the SRAM clock pins
+and the channel registers. Trunks above the leaf level route on Metal4 and
+Metal5 only.
+
+The SRAM read path is the tightest fixed path: 6.61 ns from clock to output at
+the slow corner, 6.94 ns with the 5% late derate, into a channel register with
+no logic before it. With 0.26 ns of uncertainty and about 0.35 ns of setup that
+leaves about 1.1 ns at zero skew, so the SRAM clock pins are balanced with the
+channel registers and not clocked early. The SRAM data and mask inputs need
+about 1.0 ns of hold at the slow corner and 0.4 ns at the fast one, which delay
+cells on those inputs provide inside more than 4 ns of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - skew, per domain
+     - 0.6 ns
+   * - insertion delay
+     - 2.7 ns
+   * - clock pin slew at the typical corner
+     - 150 ps
+
+Power grid
 ==========
 
-The block has full scan with eight chains: six in the core domain, one in the
-link domain and one in the config domain, so no chain crosses a clock domain.
-scan_en selects shift and also enables every clock gate. scan_mode bypasses the
-reset synchronizers, so that resets come from the ports in test. In scan shift
-all three clocks run at 40 ns from their own ports.
+The grid is on Metal5 (east-west straps) and TopMetal1 (north-south straps),
+with the block's supply pins on TopMetal1 for the chip's TopMetal2. Metal5
+straps cross each macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
+
+One Metal5 track in five is reserved across the whole block, counted from the
+block's first Metal5 track, so every Metal5 strap, via landing and pin stays off
+those tracks. A row is nine Metal5 tracks high (3.78 um at a 0.42 um pitch), so
+the reserved pattern repeats every five rows. A rail on a reserved track or
+beside one cannot take a via stack with a Metal5 landing. Only the rails that
+are clear of reserved tracks stack to the grid, and every other rail is tied to
+a clear rail of the same net two rows away by short Metal2 stitches beside each
+TopMetal1 strap. The static IR drop limit is 3% per rail, shared with the chip
+level.
+
+Manufacturability rules
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Design
+     - Check
+   * - clock trunks above the leaf level on Metal4 and Metal5 only
+     - layer range set on every clock net above the leaf level before routing
+     - count of trunk wires below Metal4
+   * - cells with five or more signal pins padded by one site each side
+     - placement padding on every such master, found from the LEF by pin
+       count, before every legalization
+     - count of padding violations
+   * - one Metal5 track in five empty
+     - routing obstructions on every reserved track; grid and pins drawn off
+       them
+     - count of block shapes on or beside reserved tracks
+
+Scan and clock gating
+=====================
+
+Every flip-flop is a scan flip-flop. The eight chains are stitched by location
+after a first placement: chains 0 to 5 in the core domain, chain 6 in the link
+domain and chain 7 in the config domain, so no chain crosses a clock domain and
+none needs a lockup latch. No chain ends on a synchronizer's first stage.
+Clock gates are sg13g2_slgcp_1 behind the clock_gate wrapper, with their test
+enable on scan_en. scan_mode bypasses the reset synchronizers, so that resets
+come from the ports in test.
+
+In scan shift (mode shift) all three clocks run at 40 ns from their own ports,
+with scan_en and scan_mode at 1. The tester drives scan_in and strobes scan_out
+beside the register port at the same 25 MHz, so the scan ports take the
+register port's budget of 18 ns in and out. The other ports keep their
+functional budgets in shift.
