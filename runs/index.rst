@@ -37,3 +37,12 @@ without the eight SRAMs (1,205,201 um2).
      - 1 track
      - not routed
      - 562,362
+   * - `lane loops placed at 96 and 160 bits <lane-loops-2026-12-19.rst>`_
+     - 7b7344c
+     - detailed placement
+     - +1.21 (worst loop, 96 bits)
+     - 0
+     - not read
+     - not read
+     - not routed
+     - not read
