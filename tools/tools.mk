@@ -72,4 +72,25 @@ xcheck:
 	    > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; tail -3 $(XCHECK_DIR)/xcheck.log; exit $$status
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
+# scan shift through every chain of a netlist, the placed one by default
+# the chain lengths are traced from the netlist and handed to the testbench as
+# plusargs. the target fails on a fault of either the trace or the simulation
+SCAN_SHIFT_NETLIST ?= $(BUILD)/check_placed/$(DESIGN)_placed.v
+SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift
+scan-shift:
+	@test -f $(SCAN_SHIFT_NETLIST) || { echo "no netlist $(SCAN_SHIFT_NETLIST), run make flow-check first"; exit 1; }
+	mkdir -p $(SCAN_SHIFT_DIR)
+	rm -f $(SCAN_SHIFT_DIR)/chains.args $(SCAN_SHIFT_DIR)/trace.log $(SCAN_SHIFT_DIR)/shift.log
+	python3 tb/scan_chains.py $(SCAN_SHIFT_NETLIST) --models $(XCHECK_MODELS) \
+	    --plusargs $(SCAN_SHIFT_DIR)/chains.args > $(SCAN_SHIFT_DIR)/trace.log 2>&1; trace=$$?; \
+	cat $(SCAN_SHIFT_DIR)/trace.log; \
+	$(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 \
+	    --cache $(SCAN_SHIFT_DIR)/cache --top scan_shift_tb $(addprefix -v ,$(XCHECK_MODELS)) \
+	    $(SCAN_SHIFT_NETLIST) tb/scan_shift_tb.sv -f $(SCAN_SHIFT_DIR)/chains.args \
+	    > $(SCAN_SHIFT_DIR)/shift.log 2>&1; shift=$$?; \
+	grep -E '^chain|SCAN SHIFT|ERROR' $(SCAN_SHIFT_DIR)/shift.log; \
+	test $$trace -eq 0 && test $$shift -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/shift.log
+
 endif
