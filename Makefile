@@ -66,4 +66,4 @@ ci:
 	$(MAKE) place flow-check checks-placed
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out build/signoff/early_place
-	$(MAKE) xcheck lane-test
+	$(MAKE) xcheck lane-test scan-shift
