@@ -2,9 +2,14 @@ include = "signoff/vdcm_edec.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout to judge; -D layout=build/vdcm_edec/place/place.def judges the
+# placed design for the checks that need no routing
+[vars]
+layout = "build/vdcm_edec/final/vdcm_edec.def"
+
 [files]
 synth = "build/vdcm_edec/synth/vdcm_edec.v"
-def = "build/vdcm_edec/final/vdcm_edec.def"
+def = "$layout"
 gds = "build/vdcm_edec/final/vdcm_edec.gds"
 
 [[macro]]
@@ -74,3 +79,60 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.0]
 load_ff = 10
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.rd_gray", "u_link_fifo.wr_gray", "u_regs.pic_ack", "u_regs.start_req", "u_sequencer.busy", "u_sequencer.pic_req", "u_sequencer.start_ack"]
+reason = "Gray pointers of the link FIFO, and the single-bit request and acknowledge levels of the start and picture handshakes and the busy status, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg.sync_q1", "u_rst_cfg.sync_q2"]
+reason = "the config reset is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the link reset is released through the link and core reset synchronizers, since it also holds the core, and sets the LINK_RESET status through a synchronizer in the config domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_cfg.sync_q2"]
+to = ["u_sync_pic_ack.sync_q1", "u_sync_pic_ack.sync_q2", "u_sync_start_req.sync_q1", "u_sync_start_req.sync_q2"]
+reason = "a config reset also clears the core-side synchronizers of the start and picture handshakes, so that both sides of these crossings are held in reset together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cm_picture_slices", "u_regs.cm_slice_blocks", "u_regs.cm_fill_target"]
+reason = "the committed set is held still from the core's picture request to the end of the acknowledge, and the core copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.g_entry[*].word"]
+reason = "link FIFO entries are read only once the synchronized Gray write pointer shows them written, and are not written again until the synchronized read pointer has passed them"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable bit above bit 15; the register port is 32 bits wide as the interface specifies"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; in the RTL scan_out is tied low and scan_in is unread"
