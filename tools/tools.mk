@@ -6,6 +6,7 @@ LAYPNR := laypnr
 POPPY := poppy
 EQCHECK := eqcheck
 PNR := $(LAYPNR)
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIMULATOR := $(POPPY)
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
