@@ -1,4 +1,4 @@
-# floorplan, power grid, scan and placement of vdcm_edec
+# floorplan, power grid, scan, placement and clock tree of vdcm_edec
 # PNR, the place-and-route command, comes from tools/tools.mk.
 -include tools/tools.mk
 
@@ -15,8 +15,9 @@ PDN_DB := $(FLOW_BUILD)/pdn/pdn.odb
 GPL1_DB := $(FLOW_BUILD)/place/gpl1.odb
 STITCH_DB := $(FLOW_BUILD)/scan/scan_stitch.odb
 PLACE_DB := $(FLOW_BUILD)/place/place.odb
+CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 
-.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place layout-picture checks-placed FORCE
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts layout-picture checks-placed FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan_swap: $(SWAP_DB)
@@ -24,6 +25,7 @@ pdn: $(PDN_DB)
 gpl1: $(GPL1_DB)
 scan_stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(FLOW_BUILD)/place/place.png
+cts: $(CTS_DB)
 
 # content stamps
 # a stamp is rewritten only when the content of its inputs changes, so a stage
@@ -38,7 +40,7 @@ endef
 define run_stage
 	@mkdir -p $(@D)
 	@rm -f $@ $(basename $@).def
-	STAGE_INPUT=$(1) STAGE_OUTPUT=$(@D) DESIGN_NETLIST=$(DESIGN_NETLIST) DESIGN_SDC=$(DESIGN_SDC) \
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$(@D) DESIGN_NETLIST=$(DESIGN_NETLIST) DESIGN_SDC=$(DESIGN_SDC) PNR_HOOKS=$(PNR_HOOKS) \
 	    $(or $(PNR),$(error PNR is not set, see tools/tools.mk)) -exit $(2) > $(@D)/$(notdir $(basename $@)).log 2>&1 \
 	    || (tail -20 $(@D)/$(notdir $(basename $@)).log; exit 1)
 endef
@@ -72,6 +74,11 @@ $(FLOW_BUILD)/place/place_inputs.sha256: $(FLOW_SETUP) flow/place.tcl $(STITCH_D
 	$(write_stamp)
 $(PLACE_DB): $(FLOW_BUILD)/place/place_inputs.sha256
 	$(call run_stage,$(STITCH_DB),flow/place.tcl)
+
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/cts.tcl $(PNR_HOOKS) $(PLACE_DB) $(DESIGN_SDC) FORCE
+	$(write_stamp)
+$(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
+	$(call run_stage,$(PLACE_DB),flow/cts.tcl)
 
 # picture
 # openroad reads the layout as DEF and draws it offscreen
