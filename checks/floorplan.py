@@ -225,15 +225,15 @@ def check_scan(design, lef, faults):
     scan_flops = {name for name, component in design.components.items()
                   if "SCD" in lef.macros[component["master"]]["pins"]}
     def forward(net):
-        # the nets that one net reaches through buffers and inverters that
-        # repair inserted
+        # the nets that one net reaches through buffers, inverters and hold
+        # delay cells that repair inserted
         reached = [net]
         index = 0
         while index < len(reached):
             for instance, pin in design.nets[reached[index]]["connections"]:
                 master = design.components[instance]["master"] if instance != "PIN" else ""
-                if re.search(r"_(buf|inv)_", master):
-                    output = pin_net.get((instance, "X" if "_buf_" in master else "Y"))
+                if re.search(r"_(buf|inv|dlygate\w*)_", master):
+                    output = pin_net.get((instance, "Y" if "_inv_" in master else "X"))
                     if output and output not in reached:
                         reached.append(output)
             index += 1
