@@ -99,11 +99,13 @@ proc clock_trunk_nets {} {
 # the global router keeps every clock net above the leaf level to the clock
 # layer range. a trunk net that lies inside one routing cell gets no guide,
 # so where the tool has a per-net layer range it is given to each trunk too.
+set signal_layers Metal1-Metal5
+set trunk_layers Metal4-Metal5
 proc keep_trunk_layers {} {
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    set_routing_layers -signal $::signal_layers -clock $::trunk_layers
     set trunks [clock_trunk_nets]
     if {[llength [info procs net_layer_range]]} {
-        net_layer_range $trunks Metal4-Metal5
+        net_layer_range $trunks $::trunk_layers
     }
     puts "clock trunks held to Metal4 and Metal5: [llength $trunks] nets"
     return $trunks

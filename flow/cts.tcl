@@ -8,7 +8,7 @@ source $platform_dir/setRC.tcl
 # routing layers
 # clock nets above the leaf level take Metal4 and Metal5 only, by the
 # manufacturability rule, and the global router keeps every later stage to it
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 estimate_parasitics -placement
 
 # clock trees

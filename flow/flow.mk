@@ -1,4 +1,4 @@
-# floorplan, power grid, scan, placement and clock tree of vdcm_edec
+# floorplan, power grid, scan, placement, clock tree and routing of vdcm_edec
 # PNR, the place-and-route command, comes from tools/tools.mk.
 -include tools/tools.mk
 
@@ -16,8 +16,9 @@ GPL1_DB := $(FLOW_BUILD)/place/gpl1.odb
 STITCH_DB := $(FLOW_BUILD)/scan/scan_stitch.odb
 PLACE_DB := $(FLOW_BUILD)/place/place.odb
 CTS_DB := $(FLOW_BUILD)/cts/cts.odb
+ROUTE_DB := $(FLOW_BUILD)/route/route.odb
 
-.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts layout-picture checks-placed FORCE
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route layout-picture checks-placed FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan_swap: $(SWAP_DB)
@@ -26,6 +27,7 @@ gpl1: $(GPL1_DB)
 scan_stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(FLOW_BUILD)/place/place.png
 cts: $(CTS_DB)
+route: $(ROUTE_DB) $(FLOW_BUILD)/route/route.png
 
 # content stamps
 # a stamp is rewritten only when the content of its inputs changes, so a stage
@@ -80,11 +82,20 @@ $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/cts.tcl $(P
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
 	$(call run_stage,$(PLACE_DB),flow/cts.tcl)
 
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/route.tcl $(PNR_HOOKS) $(CTS_DB) $(DESIGN_SDC) FORCE
+	$(write_stamp)
+$(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
+	$(call run_stage,$(CTS_DB),flow/route.tcl)
+
 # picture
 # openroad reads the layout as DEF and draws it offscreen
 $(FLOW_BUILD)/place/place.png: $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/place.def IMAGE_PNG=$@ \
 	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/place/image.log 2>&1
+
+$(FLOW_BUILD)/route/route.png: $(ROUTE_DB) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/route/route.def IMAGE_PNG=$@ \
+	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/route/image.log 2>&1
 
 # the README picture, 600 pixels wide, is committed with this rule
 layout-picture: doc/layout_placed.png

@@ -1,0 +1,64 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/backend.tcl
+read_corner_checkpoint
+read_constraints
+
+# global routing
+# the reserved Metal5 tracks keep their obstructions from the power grid stage
+keep_trunk_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $stage_output/congestion.rpt
+estimate_parasitics -global_routing
+report_corner_timing "after global routing"
+
+# repair on global routes
+# the hold margin of the clock tree stage does not all survive the routes'
+# parasitics at the SRAM inputs, so hold is repaired again here
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+pad_wide_cells
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_timing "after repair on global routes"
+write_checkpoint global_route
+
+# a route that starts from a missed clock does not converge, so the stage
+# stops here rather than spend the detailed router's time on it
+set setup_limit -0.1
+if {[worst_setup_slack] < $setup_limit} {
+    error "worst setup slack after global routing is below $setup_limit ns"
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $stage_output/antenna_global.rpt
+
+# detailed routing
+detailed_route -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+check_antennas -report_file $stage_output/antenna.rpt
+write_checkpoint detailed_route
+if {$violations > 0} {
+    error "the detailed router left $violations violations"
+}
+
+# filler cells
+# plain filler only: the kit's decap cells break Metal1 spacing at sign-off
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $stage_output/check_placement.json
+# extraction drops the router's patches, so the checkpoint comes first
+write_checkpoint route
+
+# timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_output/route.spef
+read_spef $stage_output/route.spef
+report_corner_timing "after detailed routing"
+report_design_area
