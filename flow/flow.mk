@@ -1,4 +1,4 @@
-# floorplan, power grid, scan, placement, clock tree and routing of vdcm_edec
+# floorplan, power grid, scan, placement, clock tree, routing and GDS of vdcm_edec
 # PNR, the place-and-route command, comes from tools/tools.mk.
 -include tools/tools.mk
 
@@ -17,8 +17,12 @@ STITCH_DB := $(FLOW_BUILD)/scan/scan_stitch.odb
 PLACE_DB := $(FLOW_BUILD)/place/place.odb
 CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 ROUTE_DB := $(FLOW_BUILD)/route/route.odb
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+KLAYOUT ?= klayout
 
-.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route layout-picture checks-placed FORCE
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route final layout-picture checks-placed checks-routed clock-skew FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan_swap: $(SWAP_DB)
@@ -28,6 +32,7 @@ scan_stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(FLOW_BUILD)/place/place.png
 cts: $(CTS_DB)
 route: $(ROUTE_DB) $(FLOW_BUILD)/route/route.png
+final: $(FINAL_GDS)
 
 # content stamps
 # a stamp is rewritten only when the content of its inputs changes, so a stage
@@ -87,6 +92,18 @@ $(FLOW_BUILD)/route/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/route.tcl
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_stage,$(CTS_DB),flow/route.tcl)
 
+# GDS
+# KLayout merges the routed DEF with the kit's cell and SRAM layouts, read in
+# place from the kit
+$(FINAL_GDS): $(ROUTE_DB) flow/gds.py
+	@mkdir -p $(FINAL_DIR)
+	@rm -f $@
+	cp $(FLOW_BUILD)/route/route.def $(FINAL_DEF)
+	cp $(ROUTE_DB) $(FINAL_DIR)/$(DESIGN).odb
+	$(KLAYOUT) -zz -r flow/gds.py -rd input_def=$(FINAL_DEF) -rd output_gds=$@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || (tail -5 $(FINAL_DIR)/gds.log; exit 1)
+	grep '^gds:' $(FINAL_DIR)/gds.log
+
 # picture
 # openroad reads the layout as DEF and draws it offscreen
 $(FLOW_BUILD)/place/place.png: $(PLACE_DB) flow/image.tcl
@@ -107,3 +124,19 @@ checks-placed: $(PLACE_DB)
 	$(PYTHON_EXE) checks/padding.py $(FLOW_BUILD)/place/place.def
 	$(PYTHON_EXE) checks/reserved_tracks.py $(FLOW_BUILD)/place/place.def
 	$(PYTHON_EXE) checks/floorplan.py --floorplan $(FLOW_BUILD)/floorplan/floorplan.def $(FLOW_BUILD)/place/place.def
+
+# checks of the routed layout
+# every check runs, and the target fails if any of them does
+checks-routed: $(FINAL_GDS)
+	status=0; \
+	$(PYTHON_EXE) checks/padding.py $(FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/reserved_tracks.py $(FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/clock_trunks.py $(FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/floorplan.py --floorplan $(FLOW_BUILD)/floorplan/floorplan.def $(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory clock-skew || status=1; \
+	exit $$status
+
+# skew and insertion delay per clock at the slow corner, on extracted wires
+clock-skew: $(FINAL_GDS)
+	SKEW_DB=$(FINAL_DIR)/$(DESIGN).odb SKEW_SDC=$(DESIGN_SDC) $(PNR) -exit checks/clock_skew.tcl \
+	    > $(FINAL_DIR)/clock_skew.log 2>&1; status=$$?; grep '^clock_skew\|^  ' $(FINAL_DIR)/clock_skew.log; exit $$status
