@@ -1,4 +1,4 @@
-# floorplan, power grid, scan, placement, clock tree, routing and GDS of vdcm_edec
+# floorplan, power grid, scan, placement, clock tree, routing, GDS and ECO of vdcm_edec
 # PNR, the place-and-route command, comes from tools/tools.mk.
 -include tools/tools.mk
 
@@ -20,9 +20,10 @@ ROUTE_DB := $(FLOW_BUILD)/route/route.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+ECO_DB := $(FLOW_BUILD)/eco/eco.odb
 KLAYOUT ?= klayout
 
-.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route final layout-picture checks-placed checks-routed clock-skew FORCE
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route final eco layout-picture checks-placed checks-routed clock-skew FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan_swap: $(SWAP_DB)
@@ -33,6 +34,7 @@ place: $(PLACE_DB) $(FLOW_BUILD)/place/place.png
 cts: $(CTS_DB)
 route: $(ROUTE_DB) $(FLOW_BUILD)/route/route.png
 final: $(FINAL_GDS)
+eco: $(ECO_DB)
 
 # content stamps
 # a stamp is rewritten only when the content of its inputs changes, so a stage
@@ -103,6 +105,17 @@ $(FINAL_GDS): $(ROUTE_DB) flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd input_def=$(FINAL_DEF) -rd output_gds=$@ > $(FINAL_DIR)/gds.log 2>&1 \
 	    || (tail -5 $(FINAL_DIR)/gds.log; exit 1)
 	grep '^gds:' $(FINAL_DIR)/gds.log
+
+# ECO on the final database
+# ECO_EDITS names a Tcl file of edits and ECO_SPEF_DIR a folder with sign-off's
+# slow and fast SPEF; without them the stage repairs timing on its own extraction
+ECO_EDITS ?=
+ECO_SPEF_DIR ?=
+export ECO_EDITS ECO_SPEF_DIR
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/eco.tcl $(PNR_HOOKS) $(FINAL_GDS) $(ECO_EDITS) FORCE
+	$(write_stamp)
+$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
+	$(call run_stage,$(FINAL_DIR)/$(DESIGN).odb,flow/eco.tcl)
 
 # picture
 # openroad reads the layout as DEF and draws it offscreen
