@@ -15,10 +15,11 @@ report_corner_timing "after global routing"
 
 # repair on global routes
 # the hold margin of the clock tree stage does not all survive the routes'
-# parasitics at the SRAM inputs, so hold is repaired again here
+# parasitics at the SRAM inputs, so hold is repaired again here. a margin of
+# 0.1 ns left 18 ps at sign-off's fast corner, on an SRAM data input.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 pad_wide_cells
 detailed_placement
 global_route -end_incremental
