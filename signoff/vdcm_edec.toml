@@ -1,4 +1,4 @@
-include = "signoff/vdcm_edec.limits.toml"
+include = ["signoff/vdcm_edec.limits.toml", "signoff/vdcm_edec.power.toml"]
 design = "design.json"
 patience = 4
 
