@@ -67,3 +67,26 @@ ci:
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out build/signoff/early_place
 	$(MAKE) xcheck lane-test scan-shift
+
+# sign-off
+# rebuilds the layout from the committed files to GDS, renews the IR-drop feed
+# points from the final DEF, runs the checks of the routed layout, the whole
+# sign-off run, and the project's own scripts on the final netlist
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
+.PHONY: signoff power-sources final-netlist
+
+power-sources: $(FINAL_GDS)
+	$(PYTHON_EXE) flow/power_sources.py $(FINAL_DEF) signoff/$(DESIGN).power.toml
+	@git diff --quiet -- signoff/$(DESIGN).power.toml || echo "note: the feed points changed; commit signoff/$(DESIGN).power.toml"
+
+final-netlist: $(FINAL_GDS)
+	STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(FINAL_DIR) NETLIST_OUT=$(FINAL_NETLIST) \
+	    $(PNR) -exit flow/write_netlist.tcl > $(FINAL_DIR)/write_netlist.log 2>&1
+
+signoff: power-sources final-netlist eco
+	status=0; \
+	$(MAKE) --no-print-directory checks-routed || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
+	exit $$status
