@@ -9,3 +9,8 @@ proc net_layer_range {nets range} {
     }
     set_net_routing -layers $range [get_nets $names]
 }
+
+# opens, dead ends and rings of the wiring, by metal alone
+proc wiring_faults {} {
+    return [check_wiring]
+}
