@@ -89,7 +89,7 @@ $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/cts.tcl $(P
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
 	$(call run_stage,$(PLACE_DB),flow/cts.tcl)
 
-$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/route.tcl $(PNR_HOOKS) $(CTS_DB) $(DESIGN_SDC) FORCE
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/route.tcl flow/trunk_access.tcl $(PNR_HOOKS) $(CTS_DB) $(DESIGN_SDC) FORCE
 	$(write_stamp)
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_stage,$(CTS_DB),flow/route.tcl)

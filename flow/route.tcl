@@ -39,13 +39,39 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 check_antennas -report_file $stage_output/antenna_global.rpt
 
 # detailed routing
+# the trunk pins get their via stacks first. a trunk net that still has wire
+# below Metal4 loses its wiring and is routed once more from new stacks.
+source [file dirname [info script]]/trunk_access.tcl
+set trunks [clock_trunk_nets]
+trunk_pin_stacks $trunks
 detailed_route -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
 set violations [detailed_route_num_drvs]
+remove_stack_blockages
+set low_trunks [trunks_with_low_wires $trunks]
+puts "trunk nets with wire below Metal4: [llength $low_trunks]"
+if {[llength $low_trunks]} {
+    foreach net $low_trunks {
+        odb::dbWire_destroy [$net getWire]
+    }
+    trunk_pin_stacks $low_trunks
+    detailed_route -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
+    set violations [detailed_route_num_drvs]
+    remove_stack_blockages
+    puts "trunk nets with wire below Metal4 after the second route: [llength [trunks_with_low_wires $trunks]]"
+}
 puts "router violations: $violations"
+set faults 0
+if {[llength [info procs wiring_faults]]} {
+    set faults [wiring_faults]
+    puts "wiring faults: $faults"
+}
 check_antennas -report_file $stage_output/antenna.rpt
 write_checkpoint detailed_route
 if {$violations > 0} {
     error "the detailed router left $violations violations"
+}
+if {$faults > 0} {
+    error "the wiring has $faults opens or dead ends"
 }
 
 # filler cells
