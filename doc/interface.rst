@@ -151,7 +151,8 @@ Ports
      - south
      - scan chain outputs
 
-In functional use scan_en and scan_mode are held at 0.
+In functional use scan_en and scan_mode are held at 0. Each clock may run
+slower than its rated frequency; timing is closed at the rated ones.
 
 Link input
 ==========
@@ -317,6 +318,9 @@ Requests that meet
      - held in START_PENDING until the core is idle
    * - START write and a core or link reset
      - held in START_PENDING until both domains are out of reset
+   * - START write and a config reset
+     - START_PENDING is cleared; a command that the core has not taken is
+       lost, and one that it has taken stands
    * - core or link reset within about three clk_cfg cycles after the core
        took a start command
      - START_PENDING may not yet be cleared, and the core then takes the same

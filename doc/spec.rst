@@ -365,7 +365,8 @@ Clocks and resets
      - 40 ns (25 MHz)
      - register file
 
-The three clocks are asynchronous to each other. Each domain has its own
+The three clocks are asynchronous to each other, and each may run slower than
+its rated frequency. Each domain has its own
 active-low reset, asserted asynchronously and released through a two-stage
 synchronizer in its domain. A reset of one domain also holds both sides of
 every crossing that touches it, and no port accepts a transfer while the logic
@@ -578,3 +579,11 @@ with scan_en and scan_mode at 1. The tester drives scan_in and strobes scan_out
 beside the register port at the same 25 MHz, so the scan ports take the
 register port's budget of 18 ns in and out. The other ports keep their
 functional budgets in shift.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 41ae962, with WINDOW_BITS = 160. The outline is
+fixed from the cell area measured after that synthesis, as the Floorplan
+section derives it. Later RTL changes need a reason from a report, a review or
+a failing test, and the same review as the plan.
