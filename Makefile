@@ -58,11 +58,11 @@ flow-check: $(PLACE_DB)
 	grep -E 'findings|macros:|supply faults|FLOW CHECK' $(FLOW_CHECK_DIR)/check.log
 
 # continuous integration
-# the function checks, the flow through placement with its checks, equivalence
+# the function checks with mutants and coverage (from RTL freeze on), the flow through placement with its checks, equivalence
 # of the placed netlist, the early sign-off run on the placed DEF, and the
 # four-state check
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place flow-check checks-placed
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out build/signoff/early_place
