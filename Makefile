@@ -58,9 +58,9 @@ flow-check: $(PLACE_DB)
 	grep -E 'findings|macros:|supply faults|FLOW CHECK' $(FLOW_CHECK_DIR)/check.log
 
 # continuous integration
-# the function checks with mutants and coverage (from RTL freeze on), the flow through placement with its checks, equivalence
-# of the placed netlist, the early sign-off run on the placed DEF, and the
-# four-state check
+# the function checks with mutants and coverage, the flow through placement
+# with its checks, equivalence of the placed netlist, the early sign-off run on
+# the placed DEF, and the four-state, lane and scan shift checks
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place flow-check checks-placed
