@@ -46,3 +46,12 @@ without the eight SRAMs (1,205,201 um2).
      - not read
      - not routed
      - not read
+   * - `first whole sign-off run <signoff-2026-12-20a/record.rst>`_
+     - 45c87fe
+     - GDS, whole sign-off (FAIL on record only)
+     - +1.236
+     - 0
+     - +0.046 (fast)
+     - 0 (full capacity)
+     - 0
+     - 587,138
