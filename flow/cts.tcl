@@ -11,12 +11,22 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 estimate_parasitics -placement
 
+# tree cells
+# sg13g2_buf_2 is left out. its A and X pins each meet the Metal2 and Metal3
+# track grid at one point only, on the same Metal3 track 0.96 um apart, and
+# under the tree's non-default spacing the router did not keep both via stacks
+# and stepped off the pins below Metal4. every other buffer and inverter has an
+# output that reaches a via at a second height.
+set tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set root_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # clock trees
 # the kit's fanout limit of 8 holds for clock nets too, so no cluster is larger.
 # the skew bound keeps the builder from spending skew on data paths. no
 # distance between buffers is given: at 160 um the core tree grew to 28 levels
 # and 2.97 ns of insertion delay, against 8 levels and 1.45 ns without.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -buf_list $tree_cells -root_buf $root_cells
 
 # clock ports
 # the tree builder leaves the clock gates on the port's net beside its root

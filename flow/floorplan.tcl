@@ -210,11 +210,21 @@ set clock_x [dict create \
     clk_core [expr {$macro_east + 15.0}] \
     clk_link [expr {$margin_x + 60.0}] \
     clk_cfg [expr {$margin_x + 400.0}]]
+# the pin placer does not keep its spacing from these fixed pins, and a signal
+# pin one track from a clock pin takes the Metal3 and Metal4 room that the
+# clock's stack needs under the tree's wider spacing. the edge is closed to
+# other pins within the pin spacing of each clock pin.
+set pin_spacing 2.0
+set clock_clear {}
 dict for {clock x} $clock_x {
     set x [expr {round($x / $site_width) * $site_width + 0.24}]
     place_pin -pin_name $clock -layer Metal2 -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend clock_clear -exclude [format "bottom:%.2f-%.2f" \
+        [expr {$center - $pin_spacing}] [expr {$center + $pin_spacing}]]
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $pin_spacing -corner_avoidance 20 {*}$clock_clear
 
 # reserved Metal5 tracks
 # every fifth Metal5 track from the block's first one belongs to the chip.
