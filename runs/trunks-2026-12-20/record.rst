@@ -1,0 +1,59 @@
+=====================================
+Clock trunk wires below Metal4
+=====================================
+
+.. image:: layout.png
+
+The manufacturability rule keeps clock trunks above the leaf level on Metal4
+and Metal5. checks/clock_trunks.py traces each clock from its port through
+buffers, inverters and clock gates, takes every net that drives no register
+as a trunk, and counts its routed wires on other layers. The first routed
+layout read 269; four rounds of changes to the clock tree and routing stages
+brought it to 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Commit
+     - Change
+     - Trunk wires off Metal4/Metal5
+   * - trial route
+     - (scratch)
+     - the global router's clock layer range only
+     - 567, up to 22 um
+   * - 1
+     - 7143a2a, 184ab0b
+     - a per-net layer range Metal4 to Metal5 on every trunk net, which also
+       holds nets that stay inside one routing cell
+     - 269 (Metal1 42, Metal2 158, Metal3 69), all pin access of 0.84 um or
+       less
+   * - 2
+     - 828c3a2
+     - a Via1-Via2-Via3 stack on a Metal2 and a Metal3 track inside every
+       Metal1 trunk pin before detailed routing, Metal3 blockages beside each
+       landing, and a second route of trunk nets that kept wire below Metal4
+     - 6
+   * - 3
+     - 62c8de6
+     - sg13g2_buf_2 left out of the tree (its input and output reach a via at
+       one point each, on the same Metal3 track 0.96 um apart), and the pin
+       placer keeps other pins 2 um from each clock pin
+     - 2 (Metal1 0.40 um, Metal2 0.10 um)
+
+Tried without effect: routing trunk nets first, via-in-pin up to Metal3 or
+Metal4, off-track spreading, turning or padding tree cells, and Metal2
+blockages beside the landings (19 instead of 13 at round 2).
+
+Cause of the two left, both on the core tree: at the X pin of
+clkbuf_3_6_0_clk_core (sg13g2_buf_1) the router gives up the pre-built stack
+and reaches the pin at the cell's east edge over 0.40 um of Metal1; at the CLK
+pin of the clock gate u_output.g_skid[1].u_gate_skid the router puts its via
+at the pin's centre, 0.10 um off the Metal3 track, and bridges on Metal2. The
+clock gate's CLK pin (0.305 um wide) meets the track grid 22 nm off its centre,
+which is the cause behind most of the earlier pin-access wires.
+
+Cost of round 3 on the routed design: setup WNS 1.233 to 1.134 ns, clk_core
+skew 0.279 to 0.394 ns (insertion up to 1.655 ns), both inside their limits;
+padding, reserved tracks and floorplan checks stay at 0, with 0 router
+violations.
