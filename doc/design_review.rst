@@ -107,9 +107,9 @@ exists in the repository; a row whose cover has not run yet says so.
      - high
      - only clear rails stack to the grid; the rest are tied to a clear rail
        of the same net two rows away by Metal2 stitches.
-     - the reserved-track check reads 0 on the placed layout and
-       check_power_grid passes on VDD and VSS; the IR-drop figure waits for
-       the first full sign-off run
+     - the reserved-track check reads 0 on the placed and routed layouts; the
+       first whole sign-off run passes grid and ir, with a static drop of
+       0.33%
    * - DR-11
      - Only the windows scale with WINDOW_BITS, so 160 bits gives about 29,600
        cells by the unit estimates, short of 31,000.
@@ -125,4 +125,7 @@ exists in the repository; a row whose cover has not run yet says so.
      - low
      - SRAM clock pins balanced with the read registers; delay cells on the
        SRAM inputs.
-     - hold at both corners in the first full sign-off run (pending)
+     - the first whole sign-off run: hold met at every corner (0.263 ns slow,
+       0.046 ns fast). The tree left the SRAM clock pins 0.13 to 0.28 ns
+       ahead of the channel registers, which eases hold at the SRAM inputs,
+       so 414 hold cells were needed rather than about 430
