@@ -64,3 +64,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0 router violations
      - not read
+   * - `recorded whole sign-off run <signoff-2026-12-20b/record.rst>`_
+     - 62c8de6
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +1.130
+     - 0
+     - +0.058 (fast)
+     - 0 (full capacity)
+     - 0
+     - 590,052
