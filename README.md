@@ -12,12 +12,12 @@ core clock.
 
 ![placed layout](doc/layout_placed.png)
 
-**Status: not signed off.** The whole sign-off run passes every check on the
-routed layout (run record *first whole sign-off run*; the recorded run follows
-below), but two of the three manufacturability checks that the project makes
-itself are not yet all at zero: two clock trunk wires remain below Metal4.
-They stand in signoff/pending with the locked size limit, which is twice the
-requirements' figure.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
+routed layout that the flow at commit 62c8de6 builds (the recorded run,
+runs/signoff.csv), but the hand-off also asks for the three manufacturability
+checks at zero, and the project's clock trunk check reads 2: two pin-access
+wires below Metal4 on the core clock tree. They stand in signoff/pending,
+with the locked size limit, which misstates the requirements' figure.
 
 The picture shows the placed design: the eight SRAM strips in four rows with
 channels A and B, the east region with the lanes and output stage, the south
@@ -25,31 +25,33 @@ band, and the northeast keep-out. Routed pictures are in runs/.
 
 ## Targets and results
 
-Figures from the whole sign-off run unless the From column says otherwise.
-The sign-off run is the one recorded in runs/signoff.csv.
+Figures are from the [recorded whole sign-off run](runs/signoff-2026-12-20b/record.rst)
+on the layout of 62c8de6 unless the From column says otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| sign-off at both corners | SIGNOFF PASS | FAIL on record only, 29 checks pass | [first whole sign-off run](runs/signoff-2026-12-20a/record.rst), layout of 45c87fe |
-| setup, every mode and corner | 0 ns or better | +1.236 ns (func, slow) | first whole sign-off run |
-| hold, every mode and corner | 0 ns or better | +0.046 ns (fast) | first whole sign-off run |
-| clock skew per domain | at most 0.6 ns | 0.394 / 0.056 / 0.012 ns (core, link, config) | checks/clock_skew.tcl on the layout of 62c8de6 |
-| insertion delay | at most 2.7 ns | 1.655 ns (core) | checks/clock_skew.tcl on the layout of 62c8de6 |
-| static IR drop per rail | at most 3% | 0.33% | first whole sign-off run |
-| clock trunk wires below Metal4 | 0 | 2 (open) | [clock trunk record](runs/trunks-2026-12-20/record.rst), 62c8de6 |
-| padding violations | 0 | 0 | checks/padding.py, routed layout of 62c8de6 |
-| block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py, routed layout of 62c8de6 |
-| DRC and LVS | 0 | 0 markers, LVS pass | first whole sign-off run |
-| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | bench run workload |
-| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | bench run dense |
-| size | about 31,000 cells | 31,366 after synthesis (29,713 without buffers and ties); 38,727 placed | [synthesis record](runs/synth-window-2026-12-19.rst), 527b3d6 |
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | recorded run |
+| setup, every mode and corner | 0 ns or better | +1.130 ns (func, slow) | recorded run |
+| hold, every mode and corner | 0 ns or better | +0.058 ns (fast) | recorded run |
+| clock skew per domain | at most 0.6 ns | 0.394 / 0.056 / 0.012 ns (core, link, config) | checks/clock_skew.tcl, layout of 62c8de6 |
+| insertion delay | at most 2.7 ns | 1.655 ns (core) | checks/clock_skew.tcl, layout of 62c8de6 |
+| static IR drop per rail | at most 3% | 0.35% | recorded run |
+| clock trunk wires below Metal4 | 0 | 2 (open) | [clock trunk record](runs/trunks-2026-12-20/record.rst), checks/clock_trunks.py |
+| padding violations | 0 | 0 | checks/padding.py, layout of 62c8de6 |
+| block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py, layout of 62c8de6 |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | recorded run |
+| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | recorded run, bench run workload |
+| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | recorded run, bench run dense |
+| size | about 31,000 cells | 31,358 after synthesis (29,713 without buffers and ties); 38,995 placed | recorded run; [synthesis record](runs/synth-window-2026-12-19.rst) |
 | starting utilization | 52%, padding excluded | 52.01% (53.05% with padding) | [placement record](runs/place-2026-12-19/record.rst), 50d21ab |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | first whole sign-off run |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | first whole sign-off run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | recorded run |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | recorded run |
 
 The block is one level, so the sign-off run's timing is its flat timing. The
 IR-drop figure rests on feed points where an assumed chip TopMetal2 grid of
 100 um pitch crosses the block's TopMetal1 pins (flow/power_sources.py).
+The scan shift simulation passes through all eight chains of the final
+netlist, and the four-state check finds no unknown control output after reset.
 
 ## Closed and open
 
