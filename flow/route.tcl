@@ -43,8 +43,13 @@ check_antennas -report_file $stage_output/antenna_global.rpt
 # below Metal4 loses its wiring and is routed once more from new stacks.
 source [file dirname [info script]]/trunk_access.tcl
 set trunks [clock_trunk_nets]
+set trunk_names {}
+foreach net $trunks {
+    lappend trunk_names [$net getName]
+}
 trunk_pin_stacks $trunks
-detailed_route -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
+stack_side_blockages $::stack_points {Metal4}
+detailed_route -first_nets $trunk_names -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
 set violations [detailed_route_num_drvs]
 remove_stack_blockages
 set low_trunks [trunks_with_low_wires $trunks]
@@ -54,7 +59,8 @@ if {[llength $low_trunks]} {
         odb::dbWire_destroy [$net getWire]
     }
     trunk_pin_stacks $low_trunks
-    detailed_route -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
+    stack_side_blockages $::stack_points {Metal4}
+    detailed_route -first_nets $trunk_names -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
     set violations [detailed_route_num_drvs]
     remove_stack_blockages
     puts "trunk nets with wire below Metal4 after the second route: [llength [trunks_with_low_wires $trunks]]"

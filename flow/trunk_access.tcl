@@ -280,7 +280,7 @@ proc trunk_pin_stacks {trunks} {
             shape_add Metal3 $metal3 $spacing3
             shape_add Metal4 $metal4 $spacing4
             lappend points [list $x $y $via1 $low $high]
-            lappend ::stack_points [list $x $y $low $high $spacing3]
+            lappend ::stack_points [list $x $y $low $high $spacing3 $spacing2 $spacing4]
         }
         if {![llength $points]} {
             continue
@@ -315,6 +315,46 @@ proc trunk_pin_stacks {trunks} {
             if {[shape_clear Metal3 $rect [$layer(Metal3) getSpacing]]} {
                 lassign $rect x1 y1 x2 y2
                 lappend ::stack_blockages [odb::dbObstruction_create $block $layer(Metal3) $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+}
+
+# blockages beside the Metal2 and Metal4 landings of every stack
+# under the tree's non-default spacing a neighbour on the next track is too
+# close to a landing. where one was routed there, the router took the stack
+# apart and reached the pin off the track grid below Metal4. the blockages
+# stand at the non-default spacing, because the router holds a landing that
+# far from a blockage too.
+proc stack_side_blockages {points layers} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set landing [via_box [$tech findVia Via1_XY_s] Metal2]
+    set ::stack_shapes [dict create]
+    supply_shapes $block
+    foreach name $layers {
+        set layer($name) [$tech findLayer $name]
+        foreach point $points {
+            lassign $point x y
+            shape_add $name [rect_around $x $y $landing] [$layer($name) getSpacing]
+        }
+    }
+    foreach point $points {
+        lassign $point x y low high spacing3 spacing2 spacing4
+        foreach name $layers {
+            set spacing [expr {$name eq "Metal2" ? $spacing2 : $spacing4}]
+            if {$spacing <= [$layer($name) getSpacing]} {
+                continue
+            }
+            set depth [$layer($name) getWidth]
+            lassign [rect_around $x $y $landing] x1 y1 x2 y2
+            set east [list [expr {$x2 + $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing + $depth}] [expr {$y2 + $spacing}]]
+            set west [list [expr {$x1 - $spacing - $depth}] [expr {$y1 - $spacing}] [expr {$x1 - $spacing}] [expr {$y2 + $spacing}]]
+            foreach rect [list $east $west] {
+                if {[shape_clear $name $rect [$layer($name) getSpacing]]} {
+                    lassign $rect bx1 by1 bx2 by2
+                    lappend ::stack_blockages [odb::dbObstruction_create $block $layer($name) $bx1 $by1 $bx2 $by2]
+                }
             }
         }
     }
