@@ -56,11 +56,11 @@ without the eight SRAMs (1,205,201 um2).
      - 0
      - 587,138
    * - `clock trunk wires below Metal4 <trunks-2026-12-20/record.rst>`_
-     - 62c8de6
+     - 8860cb9
      - routed
      - +1.134
      - 0
-     - +0.083 (fast, flow)
+     - +0.082 (fast, flow)
      - 0 (full capacity)
      - 0 router violations
      - not read
