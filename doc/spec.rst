@@ -552,7 +552,11 @@ Manufacturability rules
      - Design
      - Check
    * - clock trunks above the leaf level on Metal4 and Metal5 only
-     - layer range set on every clock net above the leaf level before routing
+     - layer range Metal4 to Metal5 set on every clock net above the leaf
+       level before routing; each Metal1 trunk pin given a via stack to
+       Metal4 on the track grid, with Metal4 kept clear beside it while the
+       detailed router runs; sg13g2_buf_2, whose pins reach the track grid at
+       one point only, left out of the tree
      - count of trunk wires below Metal4
    * - cells with five or more signal pins padded by one site each side
      - placement padding on every such master, found from the LEF by pin
