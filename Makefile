@@ -83,10 +83,30 @@ final-netlist: $(FINAL_GDS)
 	STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(FINAL_DIR) NETLIST_OUT=$(FINAL_NETLIST) \
 	    $(PNR) -exit flow/write_netlist.tcl > $(FINAL_DIR)/write_netlist.log 2>&1
 
-signoff: power-sources final-netlist eco
+signoff: power-sources final-netlist eco views
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	exit $$status
+
+# hand-off views
+# the GDS and DEF of the final layout; netlist, LEF abstract, Liberty timing
+# models and SPEF at the slow, typical and fast corners, each corner in a
+# session of its own; the constraints, without the ports' driving cells; the
+# pin order by edge
+VIEWS_DIR := $(BUILD)/views
+.PHONY: views
+views: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC) $(VIEWS_DIR)/
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/$(DESIGN)_model.sdc
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_model.sdc STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb \
+	    STAGE_OUTPUT=$(VIEWS_DIR) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) flow/pin_order.py $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg
+	ls $(VIEWS_DIR)

@@ -10,34 +10,43 @@ interface, and the function in the vdcm_edec specification.
 Hand-off views
 ==============
 
+``make views`` writes every view into build/vdcm_edec/views from the final
+layout, and ``make signoff`` builds them with the rest.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
+     - File
      - Use
-   * - GDS
-     - make gds
+   * - GDS and DEF
+     - vdcm_edec.gds, vdcm_edec.def
      - layout, merged with the kit's cells and SRAMs
    * - netlist
-     - make views
+     - vdcm_edec.v
      - final Verilog netlist with scan, for gate simulation and equivalence
    * - LEF abstract
-     - make views
-     - pins on Metal2 and Metal3, supply pins on TopMetal1, obstructions
-   * - Liberty
-     - make views
-     - timing model at the slow, typical and fast corners, one session a
-       corner
-   * - SPEF
-     - make views
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints/
+     - vdcm_edec.lef
+     - signal pins on Metal2 and Metal3, supply pins on TopMetal1,
+       obstructions
+   * - timing models
+     - vdcm_edec_slow.lib, vdcm_edec_typ.lib, vdcm_edec_fast.lib
+     - Liberty at the slow, typical and fast corners, each written in a session
+       of its own from the constraints without the ports' driving cells
+   * - parasitics
+     - vdcm_edec_slow.spef, vdcm_edec_typ.spef, vdcm_edec_fast.spef
+     - extracted with the kit's nominal rules at every corner; the sign-off
+       run scales capacitance by 1.12 and 0.88 at the slow and fast corners,
+       so these views are a little optimistic at the slow corner
+   * - constraints
+     - vdcm_edec_func.sdc, vdcm_edec_shift.sdc, vdcm_edec_crossings.sdc
      - func and shift modes
    * - pin order
-     - flow/pin_order.cfg
-     - pin order by edge
+     - vdcm_edec_pin_order.cfg
+     - pins by edge, in order, with their positions
+
+The timing models leave out path exceptions with -through or -to, so they can
+be tighter than the block's own timing.
 
 Placement at the top level
 ==========================
