@@ -95,7 +95,7 @@ signoff: power-sources final-netlist eco views
 # the GDS and DEF of the final layout; netlist, LEF abstract, Liberty timing
 # models and SPEF at the slow, typical and fast corners, each corner in a
 # session of its own; the constraints, without the ports' driving cells; the
-# pin order by edge
+# pin order by edge; the report of the three manufacturability checks
 VIEWS_DIR := $(BUILD)/views
 .PHONY: views
 views: $(FINAL_GDS)
@@ -109,4 +109,7 @@ views: $(FINAL_GDS)
 	        || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON_EXE) flow/pin_order.py $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg
+	{ $(PYTHON_EXE) checks/clock_trunks.py $(FINAL_DEF); $(PYTHON_EXE) checks/padding.py $(FINAL_DEF); \
+	  $(PYTHON_EXE) checks/reserved_tracks.py $(FINAL_DEF); } > $(VIEWS_DIR)/$(DESIGN)_rules.txt 2>&1 \
+	    || { cat $(VIEWS_DIR)/$(DESIGN)_rules.txt; exit 1; }
 	ls $(VIEWS_DIR)

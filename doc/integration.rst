@@ -44,6 +44,10 @@ layout, and ``make signoff`` builds them with the rest.
    * - pin order
      - vdcm_edec_pin_order.cfg
      - pins by edge, in order, with their positions
+   * - manufacturability report
+     - vdcm_edec_rules.txt
+     - the counts of clock trunk wires below Metal4, padding violations and
+       shapes on reserved Metal5 tracks
 
 The timing models leave out path exceptions with -through or -to, so they can
 be tighter than the block's own timing.
