@@ -73,3 +73,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 590,052
+   * - `signed-off whole sign-off run <signoff-2026-12-20c/record.rst>`_
+     - 8860cb9
+     - GDS, whole sign-off: SIGNOFF PASS, all three rules at 0
+     - +1.130
+     - 0
+     - +0.054 (fast)
+     - 0 (full capacity)
+     - 0
+     - 590,052
