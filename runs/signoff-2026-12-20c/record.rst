@@ -81,11 +81,11 @@ signoff's scripts):
      - 0
 
 The only change from the run at 62c8de6 is the routing of the trunk pins, so
-the figures move by a few picoseconds. The clean-checkout rebuild of the
-layout of 62c8de6 (make signoff in a fresh clone at 04ae19f) gave the same
-layout and the same sign-off results, DRC run time aside, which shows that the
-flow repeats at a fixed thread count; its record check failed, as that clone
-predates runs/signoff.csv.
+the figures move by a few picoseconds. A rebuild of the layout of 62c8de6 from
+a fresh clone at 04ae19f (make signoff) gave the same layout by the project's
+checks (the same Metal5 shape count, skews and trunk count) and passed every
+sign-off check but record, which failed because that clone predates
+runs/signoff.csv; the flow repeats at a fixed thread count.
 
 Not checked: density rules (not asked for a block), the IR drop against a real
 chip grid (the feed points assume a 100 um TopMetal2 pitch), and the Liberty
