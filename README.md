@@ -12,12 +12,11 @@ core clock.
 
 ![placed layout](doc/layout_placed.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
-routed layout that the flow at commit 62c8de6 builds (the recorded run,
-runs/signoff.csv), but the hand-off also asks for the three manufacturability
-checks at zero, and the project's clock trunk check reads 2: two pin-access
-wires below Metal4 on the core clock tree. They stand in signoff/pending,
-with the locked size limit, which misstates the requirements' figure.
+**Status: signed off.** The sign-off command gives SIGNOFF PASS, in the func
+and shift modes at the slow, typical and fast corners, on the routed layout
+that the flow at commit 8860cb9 builds (the run recorded in runs/signoff.csv),
+and the three manufacturability checks read 0 on it. One item stays in
+signoff/pending: the locked size limit misstates the requirements' figure.
 
 The picture shows the placed design: the eight SRAM strips in four rows with
 channels A and B, the east region with the lanes and output stage, the south
@@ -25,33 +24,36 @@ band, and the northeast keep-out. Routed pictures are in runs/.
 
 ## Targets and results
 
-Figures are from the [recorded whole sign-off run](runs/signoff-2026-12-20b/record.rst)
-on the layout of 62c8de6 unless the From column says otherwise.
+Figures are from the [signed-off run](runs/signoff-2026-12-20c/record.rst) on
+the layout of 8860cb9, and the project's own checks on that layout, unless
+the From column says otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | recorded run |
-| setup, every mode and corner | 0 ns or better | +1.130 ns (func, slow) | recorded run |
-| hold, every mode and corner | 0 ns or better | +0.058 ns (fast) | recorded run |
-| clock skew per domain | at most 0.6 ns | 0.394 / 0.056 / 0.012 ns (core, link, config) | checks/clock_skew.tcl, layout of 62c8de6 |
-| insertion delay | at most 2.7 ns | 1.655 ns (core) | checks/clock_skew.tcl, layout of 62c8de6 |
-| static IR drop per rail | at most 3% | 0.35% | recorded run |
-| clock trunk wires below Metal4 | 0 | 2 (open) | [clock trunk record](runs/trunks-2026-12-20/record.rst), checks/clock_trunks.py |
-| padding violations | 0 | 0 | checks/padding.py, layout of 62c8de6 |
-| block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py, layout of 62c8de6 |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | recorded run |
-| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | recorded run, bench run workload |
-| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | recorded run, bench run dense |
-| size | about 31,000 cells | 31,358 after synthesis (29,713 without buffers and ties); 38,995 placed | recorded run; [synthesis record](runs/synth-window-2026-12-19.rst) |
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signed-off run |
+| setup, every mode and corner | 0 ns or better | +1.130 ns (func, slow) | signed-off run |
+| hold, every mode and corner | 0 ns or better | +0.054 ns (fast) | signed-off run |
+| clock skew per domain | at most 0.6 ns | 0.394 / 0.060 / 0.011 ns (core, link, config) | checks/clock_skew.tcl |
+| insertion delay | at most 2.7 ns | 1.656 ns (core) | checks/clock_skew.tcl |
+| static IR drop per rail | at most 3% | 0.35% | signed-off run |
+| clock trunk wires below Metal4 | 0 | 0 | checks/clock_trunks.py, [clock trunk record](runs/trunks-2026-12-20/record.rst) |
+| padding violations | 0 | 0 | checks/padding.py |
+| block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | signed-off run |
+| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | signed-off run, bench run workload |
+| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | signed-off run, bench run dense |
+| size | about 31,000 cells | 31,358 after synthesis (29,713 without buffers and ties); 38,995 placed | signed-off run; [synthesis record](runs/synth-window-2026-12-19.rst) |
 | starting utilization | 52%, padding excluded | 52.01% (53.05% with padding) | [placement record](runs/place-2026-12-19/record.rst), 50d21ab |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | recorded run |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | recorded run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signed-off run |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signed-off run |
+| scan shift through every chain | pass | pass, 8 chains | make scan-shift on the final netlist |
+| no unknown control output after reset | pass | pass | make xcheck |
 
 The block is one level, so the sign-off run's timing is its flat timing. The
 IR-drop figure rests on feed points where an assumed chip TopMetal2 grid of
-100 um pitch crosses the block's TopMetal1 pins (flow/power_sources.py).
-The scan shift simulation passes through all eight chains of the final
-netlist, and the four-state check finds no unknown control output after reset.
+100 um pitch crosses the block's TopMetal1 pins (flow/power_sources.py). The
+Liberty and SPEF views are extracted with the kit's nominal rules at every
+corner (doc/integration.rst).
 
 ## Closed and open
 
@@ -61,12 +63,19 @@ full size (frozen at 41ae962), the self-checking testbench with nine runs, the
 lane unit test at 96, 128 and 160 bits, the four-state check, the scan shift
 simulation through all eight chains, constraints for the func and shift modes,
 synthesis, floorplan, power grid with the reserved Metal5 tracks, scan
-insertion, placement, clock trees, routing, GDS, the ECO stage, and every
-check of the whole sign-off run.
+insertion, placement, clock trees, routing, GDS, the ECO stage (run on the
+routed design with nothing to fix), the hand-off views, and the whole sign-off
+run with the three manufacturability checks at zero.
 
-Open (signoff/pending): two clock trunk wires below Metal4 (pin access at two
-core tree pins), and the locked planned size of 62,000 cells, which misstates
-the requirements' 31,000.
+Open (signoff/pending): the locked planned size of 62,000 cells misstates the
+requirements' 31,000; the design is sized to the requirements.
+
+Known weaknesses: two mutants survive that no Verilator bench can see (an
+index that Verilator wraps to the same bits, and a register read only with a
+reset valid bit); the picture-request mutant is caught only with the register
+clock slower than a picture; the fast-corner hold margin is 54 ps; the SRAM
+clock pins arrive 0.13 to 0.28 ns ahead of the channel registers rather than
+balanced with them, which eases hold and leaves 1.1 ns of setup on the read.
 
 ## Layout of the repository
 
@@ -102,8 +111,9 @@ nothing, illegal macros, unconnected supplies, padding, reserved tracks,
 floorplan and scan targets), the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the four-state check and the lane unit
 test. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
-`make signoff` (the layout rebuilt to GDS, the routed layout's checks, the
-whole sign-off run and the scan shift, four-state and lane checks on the final
-netlist), `make model`, `make cases`.
+`make views` (the hand-off views), `make signoff` (the layout rebuilt to GDS,
+the hand-off views, the routed layout's checks, the whole sign-off run and the
+scan shift, four-state and lane checks on the final netlist), `make model`,
+`make cases`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
