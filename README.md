@@ -15,8 +15,13 @@ core clock.
 **Status: signed off.** The sign-off command gives SIGNOFF PASS, in the func
 and shift modes at the slow, typical and fast corners, on the routed layout
 that the flow at commit 8860cb9 builds (the run recorded in runs/signoff.csv),
-and the three manufacturability checks read 0 on it. One item stays in
-signoff/pending: the locked size limit misstates the requirements' figure.
+and the three manufacturability checks read 0 on it. `make signoff` from a
+fresh clone at a0a4882 rebuilt the same layout, gave SIGNOFF PASS with the
+record check passing against runs/signoff.csv, and passed the project's own
+scripts (routed-layout checks, scan shift, four-state and lane checks); the
+lock check was not applicable in that clone, which had no locked limits beside
+it, and passes in the project's own tree. One item stays in signoff/pending:
+the locked size limit misstates the requirements' figure.
 
 The picture shows the placed design: the eight SRAM strips in four rows with
 channels A and B, the east region with the lanes and output stage, the south
