@@ -82,3 +82,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 590,052
+   * - `make signoff from a fresh clone <clean-checkout-2026-12-20/record.rst>`_
+     - a0a4882
+     - GDS, whole sign-off: SIGNOFF PASS, record within 2%
+     - +1.130
+     - 0
+     - +0.054 (fast)
+     - 0 (full capacity)
+     - 0
+     - 590,052
