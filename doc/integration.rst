@@ -86,8 +86,10 @@ Clocks and resets
 clk_core, clk_link and clk_cfg are asynchronous to each other and each has its
 own active-low reset, asserted asynchronously and released inside the block.
 The top level can release the resets in any order. A reset of the link or core
-domain alone stops decoding until software writes the start command at a
-picture start, with the receiver restarted at that picture.
+domain alone stops decoding. Software then restarts the receiver at a picture
+start and writes the start command after it. link_ready stays low from the
+reset until the core has taken that command, so no word that the receiver
+sent before its restart is taken.
 
 Test
 ====

@@ -159,8 +159,8 @@ Link input
 
 A transfer takes place on each rising edge of clk_link at which link_valid and
 link_ready are both high. link_ready is low while rst_link_n or rst_core_n is
-asserted and until the link FIFO has left reset, and low while the 8-entry link
-FIFO is full. link_data must hold its word while link_valid is high and
+asserted, and after power-up or either reset until the core has taken a start
+command. It is also low while the 8-entry link FIFO is full. link_data must hold its word while link_valid is high and
 link_ready is low. The words are taken in order and carry no marker: their
 meaning follows from the balance model alone.
 
@@ -185,7 +185,10 @@ The port uses a four-phase request and acknowledge on clk_cfg. The requester
 raises cfg_req with cfg_write, cfg_addr and cfg_wdata, and holds them until it
 sees cfg_ack high. The block samples cfg_req high while cfg_ack is low, carries
 out the access at that edge and raises cfg_ack at the same edge, with cfg_rdata
-valid for a read. cfg_ack stays high while cfg_req stays high. After cfg_req
+valid for a read. Two writes can wait before they are carried out: a START
+write until the core has taken the command, and a COMMIT write while the
+committed set is held for the core's copy. Until then cfg_ack stays low and the
+write has no effect. cfg_ack stays high while cfg_req stays high. After cfg_req
 falls, cfg_ack falls at the next edge, and a new request is sampled only when
 cfg_ack is low. cfg_rdata is 0 outside a read acknowledge. No cfg_ack is given
 while rst_cfg_n is asserted. Every access is acknowledged, at mapped and
@@ -224,7 +227,7 @@ ignore writes. An unmapped address reads 0 and ignores writes.
      - FILL_TARGET
      - RW
      - 0x00000010
-     - 8:0 fill target in mux words; clamped to 12 to 480 when committed
+     - 8:0 fill target in mux words; clamped to 12 to 64 when committed
    * - 0x0010
      - COMMIT
      - WO
@@ -250,12 +253,6 @@ ignore writes. An unmapped address reads 0 and ignores writes.
    * - 0
      - COMMITTED
      - a committed parameter set is valid
-   * - 1
-     - COMMIT_PENDING
-     - a commit waits for the core's copy to end
-   * - 2
-     - START_PENDING
-     - a start command waits for the core to take it
    * - 3
      - BUSY
      - the core has taken a start command and is decoding
@@ -276,28 +273,36 @@ Commit and picture start
 A write of 1 to COMMIT copies SLICE_BLOCKS, PICTURE_SLICES and FILL_TARGET into
 the committed set, with 0 replaced by 1 and the fill target clamped, and sets
 COMMITTED. Writes to the three parameter registers change only the working
-registers, at any time, and take effect at the next commit.
+registers, at any time, and take effect at the next commit. A write of 0 to
+COMMIT has no effect.
 
 At each picture start the core raises a request for the committed set. The
 register file answers it only while COMMITTED is 1, and holds the committed set
-still from the request to the end of its acknowledge. A commit written in that
-time is held (COMMIT_PENDING) and carried out when the acknowledge ends, so the
-core takes the set committed before its request and the new set applies from
-the next picture. The held commit copies the working registers as they are when
-it is carried out, parameter writes made in the meantime included. A reset of the config domain clears COMMITTED: the core
-finishes the picture in progress with its own copy and waits at the next
-picture start for a commit.
+still from the request to the end of its acknowledge. A COMMIT write that
+arrives in that time waits, with cfg_ack low, until the acknowledge has ended.
+The copy is made at the edge at which cfg_ack rises, so it takes the working
+registers as they were before the COMMIT write, and no later parameter write
+can join it. The core takes the set committed before its request, and the new
+set applies from the next picture. A reset of the config domain clears
+COMMITTED: the core finishes the picture in progress with its own copy and
+waits at the next picture start for a commit.
 
 Start command
 -------------
 
-A write of 1 to START sets START_PENDING. The core takes the command when it is
-idle and out of reset, which clears START_PENDING, sets BUSY and starts the
-first picture. A start command written while the core is decoding is taken
-when the core is next idle, after a reset of the core or link domain. A start
-written while the core or link domain is in reset waits in START_PENDING and is
-taken when both are out of reset. A reset of the config domain clears
-START_PENDING.
+A write of 1 to START asks the core to start. The core takes the command when
+it is idle and the core and link domains are both out of reset, which sets
+BUSY, starts the first picture and lets link_ready rise. cfg_ack is raised once
+the core has taken the command, so an acknowledged START has always been
+taken. While the core or link domain is in reset the write waits, and it is
+taken after both resets have ended. A reset of either domain while the write
+waits withdraws its request, even one that the core has just taken, and the
+write then waits for the end of that reset. A START write while the core is already decoding (BUSY) is
+acknowledged at once and has no effect, and so is a write of 0.
+
+After a reset of the core or link domain, software restarts the receiver at a
+picture start and then writes START. link_ready stays low until the core has
+taken the command, so the first word taken is the first of the new picture.
 
 Requests that meet
 ==================
@@ -308,23 +313,32 @@ Requests that meet
    * - Requests
      - Outcome
    * - COMMIT write while the core's copy is in progress
-     - held in COMMIT_PENDING and carried out after the copy; the core takes
-       the earlier set
+     - cfg_ack is held back until the copy has ended; the core takes the
+       earlier set and the new one applies from the next picture
    * - parameter write and the core's copy
      - the working register changes; the committed set does not
    * - STATUS write of 1 to LINK_RESET while rst_link_n is asserted
      - the flag stays set
    * - START write while the core is decoding
-     - held in START_PENDING until the core is idle
-   * - START write and a core or link reset
-     - held in START_PENDING until both domains are out of reset
-   * - START write and a config reset
-     - START_PENDING is cleared; a command that the core has not taken is
-       lost, and one that it has taken stands
-   * - core or link reset within about three clk_cfg cycles after the core
-       took a start command
-     - START_PENDING may not yet be cleared, and the core then takes the same
-       command again once it leaves reset
+     - acknowledged at once, no effect
+   * - START write during a core or link reset, or in the first cycles after
+       it
+     - cfg_ack is held back until both domains are out of reset and the core
+       has taken the command
+   * - core or link reset while a START write waits for its cfg_ack, even
+       one that the core has just taken
+     - the request is withdrawn and raised again after the reset; the core
+       takes the command then, and the write is acknowledged
+   * - core or link reset after a START write was acknowledged
+     - the command is not taken again; software writes START after its
+       restart
+   * - START or COMMIT write that is waiting, and a config reset
+     - the write has no effect and no cfg_ack is given during the reset;
+       with cfg_req still high it is carried out once the reset has ended
+   * - link words sent before the receiver's restart, after a core or link
+       reset
+     - not taken, since link_ready is low until the core has taken the next
+       start command
    * - link word and a slice end
      - the words of queued requests are discarded as they arrive; the
        order is fixed by the balance model, not by the timing

@@ -207,6 +207,11 @@ if c[s] is then below 64 T, one word is requested for s and c[s] grows by 64.
 A group time can so request up to four words, substream 0 first. The reports
 reach the model one core cycle after the group time, through a register.
 
+The last group time of a slice makes no requests, whatever its counts, because
+its report would reach the model after the slice has ended. The encoder's model
+does the same, so the link never carries a word for it, and the words dropped
+at the slice end are those of requests made before it.
+
 In Python terms, for one slice of n blocks::
 
     count = [0, 0, 0, 0]
@@ -264,9 +269,17 @@ port of its FIFO does.
 Fill target
 -----------
 
-The fill target is clamped to the range 12 to 480 words when it is committed.
-The upper limit keeps every substream FIFO within its 512 words: a substream
-holds at most T words plus the words of one group time's request in flight.
+The fill target is clamped to the range 12 to 64 words when it is committed.
+
+The upper limit follows from the request queue. The 4 T initial requests of a
+slice are queued before its first group time, and at T = 64 they fill the 256
+entries exactly, so a slice start never waits for link words to make room for
+its own requests. A larger target would make every slice wait for 4 T - 256
+words after its start, about 2,000 core cycles at T = 480, and the lanes
+together can draw down only 252 words ahead of the link in any case, which 64
+words in each of the four substreams already hold. A substream then never holds
+more than 64 words plus those of one group time's request in flight, well
+inside its 512 words.
 
 The lower limit follows from the refill loop. Bits consumed in group time g are
 reported at cycle g + 1, where the request is made; the word is popped from the
@@ -296,6 +309,24 @@ start until one is.
 Groups within a slice leave in order: block 0 groups 0 to 3, then block 1, and
 so on. Slices and pictures follow each other with no marker in the output; the
 receiver counts groups.
+
+Picture rate
+------------
+
+The rate of one block every four cycles holds inside a slice. Between slices
+the block loses cycles: the slice end waits for the demultiplexer to write its
+last word and flushes the FIFOs and windows, and the next slice pushes its
+initial requests, four a cycle, and waits for the first word of every
+substream. The link also carries, besides the data of each slice, the words
+that its last requests asked for, about 4 T, which are dropped at the slice
+end.
+
+Over a whole picture the block must average at most 4.4 core cycles per block,
+or 418 Mpixel/s. A 2560 x 1600 picture at 90 Hz has 369 Mpixel/s of active
+pixels, so this leaves 11% of the frame time for blanking. The rate holds for
+slices of at least 320 blocks (640 x 8 pixels, for example) at every fill
+target in the range, with streams of up to 10 bits per pixel. The testbench
+measures it over a whole picture of such slices at the highest fill target.
 
 Bit window
 ==========
@@ -378,16 +409,20 @@ behind it is in reset. Each reset alone has this effect:
    * - Reset alone
      - Effect
    * - rst_link_n
-     - the link FIFO is emptied and link_ready is low during the reset. The
-       core decoder is held in reset with it: SRAM FIFOs, request queue,
-       counts and windows are flushed, out_valid is low, and after the reset
-       the core stays idle until the start command. The status flag
+     - the link FIFO is emptied and link_ready is low. The core decoder is
+       held in reset with it: SRAM FIFOs, request queue, counts and windows
+       are flushed and out_valid is low. After the reset the core stays idle,
+       and link_ready low, until the core has taken a start command. A start
+       write that is still waiting for its acknowledge has its request
+       withdrawn, and raised again after the reset. The status flag
        LINK_RESET is set.
    * - rst_core_n
      - decoder, request queue, SRAM FIFO pointers and output are cleared,
-       out_valid is low, the link FIFO is emptied and link_ready is low until
-       the core is out of reset. The core stays idle until the start command.
-       Registers keep their values.
+       out_valid is low, and the link FIFO is emptied. After the reset the
+       core stays idle, and link_ready low, until the core has taken a start
+       command. A start write that is still waiting for its acknowledge has
+       its request withdrawn, and raised again after the reset. Registers
+       keep their values.
    * - rst_cfg_n
      - registers and the committed set return to their reset values and no
        cfg_ack is given during the reset. The core finishes the picture in
@@ -396,7 +431,11 @@ behind it is in reset. Each reset alone has this effect:
 
 A reset of the link or core domain alone loses mux words, and the link carries
 no slice or picture marker, so the decoder never resumes mid-stream. Software
-restarts the receiver at a picture start and writes the start command.
+first restarts the receiver at a picture start and then writes the start
+command. Because link_ready stays low from the reset until the core has taken
+that command, no word that the receiver sent before its restart can wait in the
+link FIFO, and the first word taken is the first word of the new picture. The
+same holds after power-up.
 
 Floorplan
 =========
