@@ -11,6 +11,8 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_pi
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_sync_start_req.sync_q1*/D u_sync_pic_ack.sync_q1*/D}]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_regs.u_sync_pic_req.sync_q1*/D u_regs.u_sync_start_ack.sync_q1*/D u_regs.u_sync_busy.sync_q1*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_regs.u_sync_pic_req.sync_q1*/D u_regs.u_sync_start_ack.sync_q1*/D u_regs.u_sync_busy.sync_q1*/D}]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_link_fifo.u_sync_started.sync_q1*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_link_fifo.u_sync_started.sync_q1*/D]
 
 # link FIFO entries are read only after the write pointer has crossed, at least two core cycles after the write
 set_max_delay 8.695 -ignore_clock_latency -from [get_cells u_link_fifo.g_entry*.word*] -to [get_clocks clk_core]

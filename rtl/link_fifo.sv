@@ -9,6 +9,7 @@ module link_fifo (
   output logic        lf_valid,
   output logic [63:0] lf_data,
   input  logic        lf_pop,
+  input  logic        core_started,
   input  logic        test_enable
 );
 
@@ -19,6 +20,7 @@ module link_fifo (
   logic [3:0]  wr_bin_next;
   logic [3:0]  wr_gray_next;
   logic [3:0]  rd_gray_synced;
+  logic        started_synced;
   logic        push;
   logic        full_next;
   logic [3:0]  rd_bin;
@@ -44,9 +46,18 @@ module link_fifo (
     end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_next;
-      link_ready <= !full_next;
+      link_ready <= !full_next && started_synced;
     end
   end
+
+  // Words are taken only once the core has taken a start command, so that
+  // after a reset no word sent before the receiver's restart waits here.
+  sync_2ff u_sync_started (
+    .clk   (clk_link),
+    .rst_n (wr_rst_n),
+    .d     (core_started),
+    .q     (started_synced)
+  );
 
   sync_2ff #(.WIDTH(4)) u_sync_rd_gray (
     .clk   (clk_link),

@@ -19,7 +19,8 @@ module reg_port (
   output logic [8:0]  cm_fill_target,
 
   input  logic        busy,
-  input  logic        link_in_reset
+  input  logic        link_in_reset,
+  input  logic        core_in_reset
 );
 
   localparam logic [15:0] ADDR_ID             = 16'h0000;
@@ -35,7 +36,7 @@ module reg_port (
   localparam logic [15:0] PICTURE_SLICES_RESET = 16'd1;
   localparam logic [8:0]  FILL_TARGET_RESET    = 9'd16;
   localparam logic [8:0]  FILL_TARGET_MIN      = 9'd12;
-  localparam logic [8:0]  FILL_TARGET_MAX      = 9'd480;
+  localparam logic [8:0]  FILL_TARGET_MAX      = 9'd64;
 
   // crossings from the core and link domains
   logic pic_req_sync;
@@ -43,6 +44,8 @@ module reg_port (
   logic busy_sync;
   logic link_ready_sync;
   logic link_reset_n;
+  logic core_up;
+  logic core_reset_n;
 
   sync_2ff u_sync_pic_req (
     .clk   (clk),
@@ -77,34 +80,58 @@ module reg_port (
     .q     (link_ready_sync)
   );
 
+  // A core or link reset clears this synchronizer asynchronously, so that a
+  // start request is withdrawn at once and raised again only after both
+  // resets have ended.
+  assign core_reset_n = ~core_in_reset;
+
+  sync_2ff u_sync_core_reset (
+    .clk   (clk),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
+    .q     (core_up)
+  );
+
   // access decode
+  // A START write waits until the core has taken the command, and a COMMIT
+  // write while the committed set is held for the core's copy. Neither has
+  // any effect before its acknowledge.
   logic access;
+  logic start_access;
+  logic commit_access;
+  logic start_done;
+  logic commit_hold;
+  logic held;
+  logic done;
   logic write_access;
   logic read_access;
 
-  assign access       = cfg_req & ~cfg_ack;
-  assign write_access = access & cfg_write;
-  assign read_access  = access & ~cfg_write;
+  assign access        = cfg_req & ~cfg_ack;
+  assign start_access  = access & cfg_write & (cfg_addr == ADDR_START) & cfg_wdata[0];
+  assign commit_access = access & cfg_write & (cfg_addr == ADDR_COMMIT) & cfg_wdata[0];
+  assign start_done    = core_up & (busy_sync | (start_req & start_ack_sync));
+  assign held          = (start_access & ~start_done) | (commit_access & commit_hold);
+  assign done          = access & ~held;
+  assign write_access  = done & cfg_write;
+  assign read_access   = done & ~cfg_write;
 
   logic write_slice_blocks;
   logic write_picture_slices;
   logic write_fill_target;
   logic write_commit;
-  logic write_start;
   logic write_status;
 
   assign write_slice_blocks   = write_access & (cfg_addr == ADDR_SLICE_BLOCKS);
   assign write_picture_slices = write_access & (cfg_addr == ADDR_PICTURE_SLICES);
   assign write_fill_target    = write_access & (cfg_addr == ADDR_FILL_TARGET);
   assign write_commit         = write_access & (cfg_addr == ADDR_COMMIT) & cfg_wdata[0];
-  assign write_start          = write_access & (cfg_addr == ADDR_START) & cfg_wdata[0];
   assign write_status         = write_access & (cfg_addr == ADDR_STATUS);
 
   // handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
-    end else if (access) begin
+    end else if (done) begin
       cfg_ack <= 1'b1;
     end else if (!cfg_req) begin
       cfg_ack <= 1'b0;
@@ -149,9 +176,6 @@ module reg_port (
 
   // picture start handshake
   logic committed;
-  logic commit_pending;
-  logic commit_hold;
-  logic commit_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,21 +191,12 @@ module reg_port (
   // request seen before anything was committed does not freeze it, because
   // the core waits for that very commit.
   assign commit_hold = pic_ack | (pic_req_sync & committed);
-  assign commit_now  = (write_commit | commit_pending) & ~commit_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      committed      <= 1'b0;
-      commit_pending <= 1'b0;
-    end else begin
-      if (commit_now) begin
-        committed <= 1'b1;
-      end
-      if (write_commit && commit_hold) begin
-        commit_pending <= 1'b1;
-      end else if (commit_now) begin
-        commit_pending <= 1'b0;
-      end
+      committed <= 1'b0;
+    end else if (write_commit) begin
+      committed <= 1'b1;
     end
   end
 
@@ -205,7 +220,7 @@ module reg_port (
     end
   end
 
-  assign committed_enable = commit_now | ~rst_n;
+  assign committed_enable = write_commit | ~rst_n;
 
   clock_gate u_gate_committed (
     .clk         (clk),
@@ -219,7 +234,7 @@ module reg_port (
       cm_slice_blocks   <= SLICE_BLOCKS_RESET;
       cm_picture_slices <= PICTURE_SLICES_RESET;
       cm_fill_target    <= FILL_TARGET_RESET;
-    end else if (commit_now) begin
+    end else if (write_commit) begin
       cm_slice_blocks   <= slice_blocks_clamped;
       cm_picture_slices <= picture_slices_clamped;
       cm_fill_target    <= fill_target_clamped;
@@ -227,26 +242,15 @@ module reg_port (
   end
 
   // start command
-  logic start_pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_pending <= 1'b0;
-    end else if (write_start) begin
-      start_pending <= 1'b1;
-    end else if (start_req && start_ack_sync) begin
-      start_pending <= 1'b0;
-    end
-  end
-
-  // start_req is raised again only after the previous acknowledge has
-  // fallen, so a START written during that time is not lost.
+  // start_req is raised again only after the previous acknowledge has fallen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_req <= 1'b0;
+    end else if (!core_up) begin
+      start_req <= 1'b0;
     end else if (start_req && start_ack_sync) begin
       start_req <= 1'b0;
-    end else if (start_pending && !start_ack_sync) begin
+    end else if (start_access && !busy_sync && !start_ack_sync) begin
       start_req <= 1'b1;
     end
   end
@@ -268,7 +272,7 @@ module reg_port (
   logic [31:0] read_value;
   logic [31:0] status;
 
-  assign status = {27'd0, link_reset_flag, busy_sync, start_pending, commit_pending, committed};
+  assign status = {27'd0, link_reset_flag, busy_sync, 2'd0, committed};
 
   always_comb begin
     case (cfg_addr)

@@ -264,6 +264,6 @@ module ssm_demux (
   assert property (@(posedge clk) disable iff (!rst_n) !(round_push && request != 4'd0));
   assert property (@(posedge clk) disable iff (!rst_n) discard_left <= occupancy);
   assert property (@(posedge clk) disable iff (!rst_n) !report_valid || init_done_q);
-  assert property (@(posedge clk) disable iff (!rst_n) !slice_start || (fill_target >= 9'd12 && fill_target <= 9'd480));
+  assert property (@(posedge clk) disable iff (!rst_n) !slice_start || (fill_target >= 9'd12 && fill_target <= 9'd64));
 
 endmodule

@@ -68,19 +68,21 @@ module vdcm_edec #(
   logic        lf_valid;
   logic [63:0] lf_data;
   logic        lf_pop;
+  logic        busy;
 
   link_fifo u_link_fifo (
-    .clk_link    (clk_link),
-    .wr_rst_n    (link_rst_n),
-    .link_valid  (link_valid),
-    .link_data   (link_data),
-    .link_ready  (link_ready),
-    .clk_core    (clk_core),
-    .rd_rst_n    (core_rst_n),
-    .lf_valid    (lf_valid),
-    .lf_data     (lf_data),
-    .lf_pop      (lf_pop),
-    .test_enable (scan_en)
+    .clk_link     (clk_link),
+    .wr_rst_n     (link_rst_n),
+    .link_valid   (link_valid),
+    .link_data    (link_data),
+    .link_ready   (link_ready),
+    .clk_core     (clk_core),
+    .rd_rst_n     (core_rst_n),
+    .lf_valid     (lf_valid),
+    .lf_data      (lf_data),
+    .lf_pop       (lf_pop),
+    .core_started (busy),
+    .test_enable  (scan_en)
   );
 
   // demultiplexer
@@ -323,7 +325,6 @@ module vdcm_edec #(
   logic        start_req;
   logic        start_req_core;
   logic        start_ack;
-  logic        busy;
   logic        pic_req;
   logic        pic_ack;
   logic        pic_ack_core;
@@ -406,8 +407,10 @@ module vdcm_edec #(
 
   // register file
   logic link_in_reset;
+  logic core_in_reset;
 
   assign link_in_reset = ~rst_link_n;
+  assign core_in_reset = ~(rst_core_n & rst_link_n);
 
   reg_port u_regs (
     .clk               (clk_cfg),
@@ -427,7 +430,8 @@ module vdcm_edec #(
     .cm_picture_slices (cm_picture_slices),
     .cm_fill_target    (cm_fill_target),
     .busy              (busy),
-    .link_in_reset     (link_in_reset)
+    .link_in_reset     (link_in_reset),
+    .core_in_reset     (core_in_reset)
   );
 
 `ifndef SYNTHESIS

@@ -84,14 +84,14 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_fifo.rd_gray", "u_link_fifo.wr_gray", "u_regs.pic_ack", "u_regs.start_req", "u_sequencer.busy", "u_sequencer.pic_req", "u_sequencer.start_ack"]
-reason = "Gray pointers of the link FIFO, and the single-bit request and acknowledge levels of the start and picture handshakes and the busy status, each into a two-flop synchronizer"
+reason = "Gray pointers of the link FIFO, and the single-bit request and acknowledge levels of the start and picture handshakes and the busy level, which also opens the link FIFO, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
-reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO"
+to = ["u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO, and withdraws a start request through a synchronizer in the config domain"
 
 [[crossing]]
 scheme = "reset"
@@ -104,8 +104,8 @@ reason = "the config reset is released through its own reset synchronizer"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_link_n"]
-to = ["u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
-reason = "the link reset is released through the link and core reset synchronizers, since it also holds the core, and sets the LINK_RESET status through a synchronizer in the config domain"
+to = ["u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the link reset is released through the link and core reset synchronizers, since it also holds the core, and sets the LINK_RESET status and withdraws a start request through synchronizers in the config domain"
 
 [[crossing]]
 scheme = "reset"
