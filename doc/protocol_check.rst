@@ -12,7 +12,10 @@ Sizes
 
 Both models use the smallest size at which requests collide: two substreams, a
 fill target of three words and a request queue of four entries, so that the six
-initial requests outnumber the queue entries. Bit counts are scaled down to
+initial requests outnumber the queue entries. The design's fill target limit of
+64 makes its initial requests at most as many as its 256 queue entries, so the
+design reaches the filled queue but not the excess. The models keep the excess,
+since it is the harder case and the rules below cover both. Bit counts are scaled down to
 units. A mux word is 3 units and a group time consumes 0, 1 or 2 units per
 substream, so one word covers one to three group times, as a 64-bit word does
 for groups of 22 to 61 bits. The first group time of a slice consumes at least
@@ -34,7 +37,7 @@ slices follow each other without end.
    * - fill target (words)
      - 3
      - 3
-     - 12 to 480
+     - 12 to 64
    * - request queue (entries)
      - 4
      - 4
@@ -250,8 +253,8 @@ The checks hold with the following rules, which the demultiplexer follows.
 9. A lane issues a read only while the words it holds and has in flight, after
    this cycle's merge and shift, are at most its prefetch depth.
 10. A substream holds at most T + 1 words, in its FIFO, lane or flight, since
-    a request is made only while its count is below 64 T. At T = 480 that is
-    481 words, inside the 512 of a substream FIFO.
+    a request is made only while its count is below 64 T. At T = 64 that is
+    65 words, inside the 512 of a substream FIFO.
 
 Tests
 =====
@@ -265,14 +268,14 @@ the output with the reference model:
    * - Case
      - Setting
      - Expected
-   * - initial requests beyond the queue under a late link
-     - fill target 480 (1,920 initial requests), link idle for the first
-       5,000 core cycles after the start command, and the same stream with
-       a prompt link
+   * - initial requests that fill the queue under a late link
+     - fill target 64 (256 initial requests, as many as the queue holds),
+       link idle for the first 5,000 core cycles after the start command,
+       and the same stream with a prompt link
      - no out_valid before the last initial request is queued, and both runs
        give the reference output
    * - queue room with the link stalled mid-slice
-     - fill target 480, dense groups, link idle for 2,000 core cycles in the
+     - fill target 64, dense groups, link idle for 2,000 core cycles in the
        middle of a slice
      - group times stop with at most 256 queued requests and resume when the
        link restarts, reference output
