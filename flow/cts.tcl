@@ -12,12 +12,14 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 estimate_parasitics -placement
 
 # tree cells
-# sg13g2_buf_2 is left out. its A and X pins each meet the Metal2 and Metal3
-# track grid at one point only, on the same Metal3 track 0.96 um apart, and
-# under the tree's non-default spacing the router did not keep both via stacks
-# and stepped off the pins below Metal4. every other buffer and inverter has an
-# output that reaches a via at a second height.
-set tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# sg13g2_buf_1 and sg13g2_buf_2 are left out. their A and X pins meet the
+# Metal2 and Metal3 track grid 0.96 um apart, and under the tree's non-default
+# spacing the router did not keep both via stacks and stepped off the pins
+# below Metal4: on the layout of 12a8f60, 5 of the 8 trunk nets left below
+# Metal4 ended on a sg13g2_buf_1, and six rounds of new stacks did not clear
+# them. every other buffer and inverter has an output that reaches a via at a
+# second height.
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
     sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set root_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

@@ -46,7 +46,10 @@ proc usable_area {height} {
     set keep_out [expr {($width / 5.0 - $::margin_x) * ($height / 4.0 - $::margin_y)}]
     return [expr {$core - $keep_out}]
 }
-set needed [expr {($cell_area + $macro_area) / $utilization}]
+# the outline was fixed at RTL freeze from the cell area measured then, so a
+# later RTL change raises the utilization instead of moving the outline
+set frozen_cell_area 458738.0
+set needed [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set low 100.0
 set high 10000.0
 while {$high - $low > 0.01} {

@@ -16,10 +16,11 @@ report_corner_timing "after global routing"
 # repair on global routes
 # the hold margin of the clock tree stage does not all survive the routes'
 # parasitics at the SRAM inputs, so hold is repaired again here. a margin of
-# 0.1 ns left 18 ps at sign-off's fast corner, on an SRAM data input.
+# 0.1 ns left 18 ps at sign-off's fast corner, on an SRAM data input, and on
+# the tree without sg13g2_buf_1 a margin of 0.15 ns left 21 ps in the flow.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.2
 pad_wide_cells
 detailed_placement
 global_route -end_incremental
@@ -40,7 +41,8 @@ check_antennas -report_file $stage_output/antenna_global.rpt
 
 # detailed routing
 # the trunk pins get their via stacks first. a trunk net that still has wire
-# below Metal4 loses its wiring and is routed once more from new stacks.
+# below Metal4 loses its wiring and is routed again from new stacks, for up to
+# four more rounds, since a round that moves one net can displace a neighbour.
 source [file dirname [info script]]/trunk_access.tcl
 set trunks [clock_trunk_nets]
 set trunk_names {}
@@ -54,7 +56,7 @@ set violations [detailed_route_num_drvs]
 remove_stack_blockages
 set low_trunks [trunks_with_low_wires $trunks]
 puts "trunk nets with wire below Metal4: [llength $low_trunks]"
-if {[llength $low_trunks]} {
+for {set round 1} {$round <= 4 && [llength $low_trunks]} {incr round} {
     foreach net $low_trunks {
         odb::dbWire_destroy [$net getWire]
     }
@@ -63,7 +65,8 @@ if {[llength $low_trunks]} {
     detailed_route -first_nets $trunk_names -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
     set violations [detailed_route_num_drvs]
     remove_stack_blockages
-    puts "trunk nets with wire below Metal4 after the second route: [llength [trunks_with_low_wires $trunks]]"
+    set low_trunks [trunks_with_low_wires $trunks]
+    puts "trunk nets with wire below Metal4 after round $round: [llength $low_trunks]"
 }
 puts "router violations: $violations"
 set faults 0
