@@ -34,7 +34,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=stalls", "+test=dense", "+test=biggroups", "+test=skipped",
-                 "+test=headers", "+test=resets", "+test=registers", "+test=fill"]
+                 "+test=headers", "+test=resets", "+test=registers", "+test=fill",
+                 "+test=live_resets", "+test=start_resets", "+test=picture_rate"]
   },
   "spec": "doc/spec.rst",
   "model": "model/edec_model.py",
