@@ -87,9 +87,9 @@ exists in the repository; a row whose cover has not run yet says so.
      - a commit register copies the parameters into a committed set with a
        valid bit, held still from request to acknowledge and taken at each
        picture start; the fill target is clamped.
-     - testbench runs registers (a commit held in COMMIT_PENDING during the
-       copy, clamps through the output) and resets (config reset
-       mid-picture and during the copy)
+     - testbench runs registers (a commit held back during the copy, clamps
+       through the output) and resets (config reset mid-picture and during
+       the copy)
    * - DR-9
      - With 32 initial requests against the queue, lanes that start while the
        round robin is still issuing give different word orders for a prompt
@@ -97,9 +97,10 @@ exists in the repository; a row whose cover has not run yet says so.
      - medium
      - the first group time waits until the last initial request is queued.
      - the balance model check (two Murphi models at two substreams, fill
-       target 3, queue 4; make model), and testbench run fill: fill target
-       100 with a prompt link and with a link 3,000 cycles late give the
-       same output
+       target 3, queue 4; make model), and testbench run fill: a fill target
+       written as 100 and committed as 64, whose 256 initial requests fill
+       the queue, with a prompt link and with a link 3,000 cycles late gives
+       the same output
    * - DR-10
      - Rails lie 9 Metal5 tracks apart and the reserved tracks 5 apart, so one
        rail in five lies on a reserved track and two more beside one, where a
@@ -129,3 +130,97 @@ exists in the repository; a row whose cover has not run yet says so.
        0.046 ns fast). The tree left the SRAM clock pins 0.13 to 0.28 ns
        ahead of the channel registers, which eases hold at the SRAM inputs,
        so 414 hold cells were needed rather than about 430
+
+A second review of the plan worked six more cases through it, after the
+design had been signed off once. Each was then run on the design as it stood.
+Four failed there and were fixed in the RTL at commit 12a8f60; two were already
+handled by the specification and are covered by new tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-13
+     - After a core or link reset alone, link_ready rose when the reset ended
+       while the core waited for START. A receiver still sending the old
+       picture filled the link FIFO with eight of its words, and the
+       restarted picture began eight words off. A testbench that stops its
+       source during the reset does not see this.
+     - high
+     - link_ready stays low after power-up and after either reset until the
+       core has taken a start command. Software restarts the receiver first
+       and then writes START.
+     - testbench run live_resets: the source keeps offering words through
+       power-up and each reset alone, no word is taken before START, and the
+       restarted picture decodes exactly. Before the fix it failed with
+       "link word 0 taken before the START write"
+   * - DR-14
+     - With 252 requests queued a group time advances, and its requests reach
+       the queue a cycle later. An advance that looks only at the queue's
+       occupancy lets the next group time through as well, and the queue
+       overflows.
+     - high
+     - none in the design: the specification's advance condition already
+       counts the requests still to be made for the previous group time.
+     - testbench run fill, case queue_stall: fill target 64, link stopped in
+       mid-slice after 768 words; the output must stop exactly at group time
+       317 with 253 of 256 entries queued, and an RTL copy that wants five
+       free entries fails it. An assertion in the RTL bounds the occupancy
+   * - DR-15
+     - The plan left open whether the last group time of a slice requests
+       words. An encoder and a decoder that read it differently put padding
+       words at the start of the next slice and shift every later slice.
+     - high
+     - none in the design: the specification's model already makes no
+       requests for the last group time. Its text now says so outright, for
+       the encoder too.
+     - testbench run stalls, case slice_ends: the generator checks that the
+       last group time of each marked slice would request in all four
+       substreams if it were counted, and the later slices decode exactly.
+       An RTL copy that counts it fails from word 80
+   * - DR-16
+     - At the plan's fill target limit of 480, a slice start waits for 1,664
+       link words before its first group time, about 2,000 core cycles. A
+       2560 x 1600 picture in 200 slices of 1,280 blocks then takes 1.42
+       million cycles against the 1.28 million of 90 Hz, while the
+       steady-state figure still reads 4.0 cycles per block.
+     - high
+     - fill target limit 64, whose 256 initial requests fit the queue, and a
+       whole-picture rate of at most 4.4 cycles per block for slices of at
+       least 320 blocks and streams of up to 10 bits per pixel.
+     - testbench run picture_rate: two pictures of four 320-block slices at
+       fill target 64 and 9.76 bits per pixel measure 4.234 cycles per block;
+       with a 6 ns core clock the same run reads 5.635 and fails
+   * - DR-17
+     - A start written during a core or link reset, or just after it, is
+       acknowledged while the plan holds its crossing in reset, and the
+       command is lost. The RTL kept it pending instead, but acknowledged it
+       during the reset, and a start taken just before a reset could be taken
+       again after it.
+     - medium
+     - a START write is acknowledged only once the core has taken the
+       command. A core or link reset withdraws a request whose write has not
+       been acknowledged, and it is raised again after the reset.
+     - testbench run start_resets (START during each reset, in the first
+       clk_cfg cycle after it, while BUSY, and with a core reset 0 to 7 core
+       cycles after the request) and a check of every START acknowledge in
+       every run. Before the fix it failed with "START acknowledged during a
+       core or link reset"
+   * - DR-18
+     - A commit written while the core copies the committed set was
+       acknowledged and carried out after the copy. It then took the
+       parameter writes made in the meantime, so a picture could decode with
+       a set mixed from two commits.
+     - medium
+     - a COMMIT write that meets the copy waits with cfg_ack low until the
+       copy has ended, and the committed set is written at its acknowledge.
+     - testbench run registers: 152 pictures, each with a COMMIT at an offset
+       of -9 to +24 clk_cfg cycles from the picture request and a write of
+       another slice length right after it; every picture decodes with the
+       committed set. Before the fix the commit at +3 was carried out late
+       and picture 58 decoded with the later slice length
