@@ -95,7 +95,9 @@ module reg_port (
   // access decode
   // A START write waits until the core has taken the command, and a COMMIT
   // write while the committed set is held for the core's copy. Neither has
-  // any effect before its acknowledge.
+  // any effect before its acknowledge. A START that raised start_req ends on
+  // the core's acknowledge, which also lowers start_req, so that no core reset
+  // after cfg_ack can find the request still up.
   logic access;
   logic start_access;
   logic commit_access;
@@ -109,7 +111,7 @@ module reg_port (
   assign access        = cfg_req & ~cfg_ack;
   assign start_access  = access & cfg_write & (cfg_addr == ADDR_START) & cfg_wdata[0];
   assign commit_access = access & cfg_write & (cfg_addr == ADDR_COMMIT) & cfg_wdata[0];
-  assign start_done    = core_up & (busy_sync | (start_req & start_ack_sync));
+  assign start_done    = core_up & (start_req ? start_ack_sync : busy_sync);
   assign held          = (start_access & ~start_done) | (commit_access & commit_hold);
   assign done          = access & ~held;
   assign write_access  = done & cfg_write;
