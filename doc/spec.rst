@@ -482,8 +482,8 @@ on the site and Metal5 track grids.
 
 The padding of one site on each side of every cell with five or more signal
 pins adds about one point of utilization (53.05% at the start). The RTL change
-after the freeze (RTL freeze, below) added 9,100 um2 of cells in the same
-outline, for a starting utilization of 52.29%.
+after the freeze (RTL freeze, below) added 1,744 um2 of cells in the same
+outline, for a starting utilization of 52.06%.
 
 Macros and regions
 ------------------
@@ -596,8 +596,9 @@ Manufacturability rules
      - layer range Metal4 to Metal5 set on every clock net above the leaf
        level before routing; each Metal1 trunk pin given a via stack to
        Metal4 on the track grid, with Metal4 kept clear beside it while the
-       detailed router runs, and up to four more rounds of new stacks for
-       nets that the router still took below Metal4; sg13g2_buf_1 and
+       detailed router runs, up to four more rounds of new stacks for nets
+       that the router still took below Metal4, and a drawn Metal4 path
+       between the two stacks of a two-pin net left after them; sg13g2_buf_1 and
        sg13g2_buf_2, whose input and output stacks stand too close, left out
        of the tree
      - count of trunk wires below Metal4
@@ -635,11 +636,11 @@ fixed from the cell area measured after that synthesis, as the Floorplan
 section derives it. Later RTL changes need a reason from a report, a review or
 a failing test, and the same review as the plan.
 
-The RTL changed once after the freeze, at commit 12a8f60, after a second review
+The RTL changed after the freeze, at commits 12a8f60 and f790620, after a second review
 of the plan showed cases that lost a start command, mixed two parameter sets or
 took old link words after a reset (the Design review document, rows DR-13 to
 DR-18). The change keeps link_ready low until the core has taken a start
 command, acknowledges START and COMMIT writes only once they have taken effect,
-and lowers the fill target limit to 64. Synthesis then gave 32,165 cells
+and lowers the fill target limit to 64. Synthesis then gave 31,532 cells
 against 31,366 before. The outline was kept: the floorplan sizes it from the
 cell area measured at the freeze.

@@ -68,6 +68,22 @@ for {set round 1} {$round <= 4 && [llength $low_trunks]} {incr round} {
     set low_trunks [trunks_with_low_wires $trunks]
     puts "trunk nets with wire below Metal4 after round $round: [llength $low_trunks]"
 }
+
+# a trunk net still below Metal4 after the rounds gets its whole route drawn,
+# where it has two pins. the router had joined two abutting pins, a clock
+# gate's and its root buffer's, on Metal1 and dropped both stacks. no Metal4
+# blockage goes beside these stacks, since the drawn path leaves them sideways.
+if {[llength $low_trunks]} {
+    foreach net $low_trunks {
+        odb::dbWire_destroy [$net getWire]
+    }
+    trunk_pin_stacks $low_trunks 1
+    detailed_route -first_nets $trunk_names -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
+    set violations [detailed_route_num_drvs]
+    remove_stack_blockages
+    set low_trunks [trunks_with_low_wires $trunks]
+    puts "trunk nets with wire below Metal4 after drawn routes: [llength $low_trunks]"
+}
 puts "router violations: $violations"
 set faults 0
 if {[llength [info procs wiring_faults]]} {

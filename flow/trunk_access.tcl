@@ -164,7 +164,9 @@ proc inside_any {rect shapes} {
     return 0
 }
 
-proc trunk_pin_stacks {trunks} {
+# with join set, a net of two pins also gets a Metal4 path between the two
+# Metal4 landings, so that its whole route is drawn
+proc trunk_pin_stacks {trunks {join 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set ::stack_shapes [dict create]
@@ -297,6 +299,18 @@ proc trunk_pin_stacks {trunks} {
             $encoder addRect $low -$half_width $high $half_width
             $encoder addTechVia $via3
             incr stacks
+        }
+        if {$join && [llength $points] == 2} {
+            lassign [lindex $points 0] x_a y_a
+            lassign [lindex $points 1] x_b y_b
+            $encoder newPath $layer(Metal4) ROUTED
+            $encoder addPoint $x_a $y_a
+            if {$y_a != $y_b} {
+                $encoder addPoint $x_a $y_b
+            }
+            if {$x_a != $x_b} {
+                $encoder addPoint $x_b $y_b
+            }
         }
         $encoder end
     }
