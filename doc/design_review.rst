@@ -133,8 +133,8 @@ exists in the repository; a row whose cover has not run yet says so.
 
 A second review of the plan worked six more cases through it, after the
 design had been signed off once. Each was then run on the design as it stood.
-Four failed there and were fixed in the RTL at commit 12a8f60; two were already
-handled by the specification and are covered by new tests.
+Four failed there and were fixed in the RTL at commits 12a8f60 and f790620; two
+were already handled by the specification and are covered by new tests.
 
 .. list-table::
    :header-rows: 1
@@ -203,14 +203,18 @@ handled by the specification and are covered by new tests.
        during the reset, and a start taken just before a reset could be taken
        again after it.
      - medium
-     - a START write is acknowledged only once the core has taken the
-       command. A core or link reset withdraws a request whose write has not
-       been acknowledged, and it is raised again after the reset.
+     - a START write is acknowledged only on the core's acknowledge of the
+       command, which also lowers the request. A core or link reset
+       withdraws a request whose write has not been acknowledged, and it is
+       raised again after the reset.
      - testbench run start_resets (START during each reset, in the first
-       clk_cfg cycle after it, while BUSY, and with a core reset 0 to 7 core
-       cycles after the request) and a check of every START acknowledge in
-       every run. Before the fix it failed with "START acknowledged during a
-       core or link reset"
+       clk_cfg cycle after it, while BUSY, with a core reset 0 to 7 core
+       cycles after the request, and 180 core and link reset pulses of 1 to
+       3 core cycles after an acknowledged START, which must not be taken
+       again) and a check of every START acknowledge in every run. Before the
+       fix it failed with "START acknowledged during a core or link reset",
+       and an RTL copy that leaves the request up after the acknowledge
+       fails with "the acknowledged START was taken again"
    * - DR-18
      - A commit written while the core copies the committed set was
        acknowledged and carried out after the copy. It then took the

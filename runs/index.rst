@@ -91,3 +91,30 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 590,052
+   * - `layout of the RTL fixes <trunks-2026-12-20b.rst>`_
+     - 3078b6e, c2c6cfa
+     - GDS: trunk wires 21 -> 0, outline back to the frozen one
+     - +1.252
+     - 0
+     - +0.075 (fast, flow)
+     - 0 (full capacity)
+     - 0 router violations
+     - not read
+   * - `whole sign-off run on the RTL fixes <signoff-2026-12-20d/record.rst>`_
+     - 126347b
+     - GDS, whole sign-off: SIGNOFF PASS, a mutant survivor that showed a fault
+     - +1.108
+     - 0
+     - +0.069 (fast)
+     - 0 (full capacity)
+     - 0
+     - 610,908
+   * - `signed-off whole sign-off run <signoff-2026-12-20e/record.rst>`_
+     - 437b297
+     - GDS, whole sign-off: SIGNOFF PASS, all three rules at 0
+     - +1.258
+     - 0
+     - +0.063 (fast)
+     - 0 (full capacity)
+     - 0
+     - 611,315
