@@ -14,14 +14,21 @@ core clock.
 
 **Status: signed off.** The sign-off command gives SIGNOFF PASS, in the func
 and shift modes at the slow, typical and fast corners, on the routed layout
-that the flow at commit 8860cb9 builds (the run recorded in runs/signoff.csv),
-and the three manufacturability checks read 0 on it. `make signoff` from a
-fresh clone at a0a4882 rebuilt the same layout, gave SIGNOFF PASS with the
-record check passing against runs/signoff.csv, and passed the project's own
-scripts (routed-layout checks, scan shift, four-state and lane checks); the
-lock check was not applicable in that clone, which had no locked limits beside
-it, and passes in the project's own tree. One item stays in signoff/pending:
-the locked size limit misstates the requirements' figure.
+that the flow at commit c2c6cfa builds from the RTL of f790620 (the run at
+437b297, recorded in runs/signoff.csv), and the three manufacturability checks
+read 0 on it. One item stays in signoff/pending: the locked size limit
+misstates the requirements' figure.
+
+The RTL changed after its freeze to fix cases that a second review of the plan
+found (the design review document, rows DR-13 to DR-18): link_ready now stays
+low after a reset until the core has taken START, START and COMMIT writes are
+acknowledged only once they have taken effect, and the fill target is clamped
+to 12 to 64 so that a slice start never waits for the link. The outline stayed
+as fixed at the freeze. The earlier signed-off layout (8860cb9, run
+signoff-2026-12-20c) and its clean-clone rebuild (a0a4882) are kept in runs/
+but no longer describe the design. `make signoff` has not yet been run from a
+fresh clone of the present commit; the signed-off run was made in the working
+tree from the committed files, as make signoff runs it.
 
 The picture shows the placed design: the eight SRAM strips in four rows with
 channels A and B, the east region with the lanes and output stage, the south
@@ -29,26 +36,27 @@ band, and the northeast keep-out. Routed pictures are in runs/.
 
 ## Targets and results
 
-Figures are from the [signed-off run](runs/signoff-2026-12-20c/record.rst) on
-the layout of 8860cb9, and the project's own checks on that layout, unless
+Figures are from the [signed-off run](runs/signoff-2026-12-20e/record.rst) on
+the layout of c2c6cfa, and the project's own checks on that layout, unless
 the From column says otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signed-off run |
-| setup, every mode and corner | 0 ns or better | +1.130 ns (func, slow) | signed-off run |
-| hold, every mode and corner | 0 ns or better | +0.054 ns (fast) | signed-off run |
-| clock skew per domain | at most 0.6 ns | 0.394 / 0.060 / 0.011 ns (core, link, config) | checks/clock_skew.tcl |
-| insertion delay | at most 2.7 ns | 1.656 ns (core) | checks/clock_skew.tcl |
-| static IR drop per rail | at most 3% | 0.35% | signed-off run |
-| clock trunk wires below Metal4 | 0 | 0 | checks/clock_trunks.py, [clock trunk record](runs/trunks-2026-12-20/record.rst) |
+| setup, every mode and corner | 0 ns or better | +1.258 ns (func, slow) | signed-off run |
+| hold, every mode and corner | 0 ns or better | +0.063 ns (fast) | signed-off run |
+| clock skew per domain | at most 0.6 ns | 0.274 / 0.090 / 0.022 ns (core, link, config) | checks/clock_skew.tcl |
+| insertion delay | at most 2.7 ns | 1.420 ns (core) | checks/clock_skew.tcl |
+| static IR drop per rail | at most 3% | 0.35% VDD, 0.43% VSS | signed-off run |
+| clock trunk wires below Metal4 | 0 | 0 | checks/clock_trunks.py, [layout record](runs/trunks-2026-12-20b.rst) |
 | padding violations | 0 | 0 | checks/padding.py |
 | block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py |
 | DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | signed-off run |
 | throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | signed-off run, bench run workload |
 | throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | signed-off run, bench run dense |
-| size | about 31,000 cells | 31,358 after synthesis (29,713 without buffers and ties); 38,995 placed | signed-off run; [synthesis record](runs/synth-window-2026-12-19.rst) |
-| starting utilization | 52%, padding excluded | 52.01% (53.05% with padding) | [placement record](runs/place-2026-12-19/record.rst), 50d21ab |
+| whole-picture rate, 320-block slices at fill target 64 | at most 4.4 cycles per block | 4.234 | signed-off run, bench run picture_rate |
+| size | about 31,000 cells | 31,524 after synthesis (29,645 without buffers and ties) | signed-off run |
+| starting utilization | 52%, padding excluded | 52.06% in the outline fixed at RTL freeze (52.01% at the freeze) | checks/floorplan.py |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signed-off run |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signed-off run |
 | scan shift through every chain | pass | pass, 8 chains | make scan-shift on the final netlist |
@@ -64,13 +72,14 @@ corner (doc/integration.rst).
 
 Closed: the specification and interface, the balance model check (two Murphi
 models, `make model`), the reference model and stream generator, the RTL at
-full size (frozen at 41ae962), the self-checking testbench with nine runs, the
-lane unit test at 96, 128 and 160 bits, the four-state check, the scan shift
-simulation through all eight chains, constraints for the func and shift modes,
-synthesis, floorplan, power grid with the reserved Metal5 tracks, scan
-insertion, placement, clock trees, routing, GDS, the ECO stage (run on the
-routed design with nothing to fix), the hand-off views, and the whole sign-off
-run with the three manufacturability checks at zero.
+full size (frozen at 41ae962, changed after the freeze at 12a8f60 and
+f790620), the self-checking testbench with twelve runs, the lane unit test at
+96, 128 and 160 bits, the four-state check, the scan shift simulation through
+all eight chains, constraints for the func and shift modes, synthesis,
+floorplan, power grid with the reserved Metal5 tracks, scan insertion,
+placement, clock trees, routing, GDS, the ECO stage (run on the routed design
+with nothing to fix), the hand-off views, and the whole sign-off run with the
+three manufacturability checks at zero.
 
 Open (signoff/pending): the locked planned size of 62,000 cells misstates the
 requirements' 31,000; the design is sized to the requirements.
@@ -78,9 +87,14 @@ requirements' 31,000; the design is sized to the requirements.
 Known weaknesses: two mutants survive that no Verilator bench can see (an
 index that Verilator wraps to the same bits, and a register read only with a
 reset valid bit); the picture-request mutant is caught only with the register
-clock slower than a picture; the fast-corner hold margin is 54 ps; the SRAM
-clock pins arrive 0.13 to 0.28 ns ahead of the channel registers rather than
-balanced with them, which eases hold and leaves 1.1 ns of setup on the read.
+clock slower than a picture; the fast-corner hold margin is 63 ps; the
+queue-room test stops the lanes only two group times before they would run
+dry, so a small change of the stream could make it test lane starvation
+instead; the check that a START acknowledge follows the end of a reset by two
+clk_cfg edges rests on the synchronizer's depth, which the interface does not
+state as a minimum; the routing stage draws the route of a two-pin clock trunk
+net that the router keeps taking below Metal4, which has been needed for one
+net (a link FIFO clock gate and its abutting root buffer).
 
 ## Layout of the repository
 
@@ -110,7 +124,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the flow
+It runs the sign-off command's lock, design, bench, mutants and coverage checks, the flow
 through placement with its checks (unconstrained endpoints, SDC names that match
 nothing, illegal macros, unconnected supplies, padding, reserved tracks,
 floorplan and scan targets), the equivalence of the placed netlist with the RTL,
