@@ -118,3 +118,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 611,315
+   * - `make signoff from a fresh clone <clean-checkout-2026-12-20b/record.rst>`_
+     - 4e77656
+     - GDS, whole sign-off: SIGNOFF PASS, record 19 of 19
+     - +1.258
+     - 0
+     - +0.063 (fast)
+     - 0 (full capacity)
+     - 0
+     - 611,315

@@ -26,9 +26,11 @@ acknowledged only once they have taken effect, and the fill target is clamped
 to 12 to 64 so that a slice start never waits for the link. The outline stayed
 as fixed at the freeze. The earlier signed-off layout (8860cb9, run
 signoff-2026-12-20c) and its clean-clone rebuild (a0a4882) are kept in runs/
-but no longer describe the design. `make signoff` has not yet been run from a
-fresh clone of the present commit; the signed-off run was made in the working
-tree from the committed files, as make signoff runs it.
+but no longer describe the design. `make signoff` from a fresh clone at 4e77656
+rebuilt the same layout, gave SIGNOFF PASS with the record check passing
+against runs/signoff.csv (every figure equal), and passed the project's own
+scripts ([record](runs/clean-checkout-2026-12-20b/record.rst)); the lock check
+was not applicable in that clone and passes in the project's own tree.
 
 The picture shows the placed design: the eight SRAM strips in four rows with
 channels A and B, the east region with the lanes and output stage, the south
@@ -54,7 +56,7 @@ the From column says otherwise.
 | DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | signed-off run |
 | throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | signed-off run, bench run workload |
 | throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | signed-off run, bench run dense |
-| whole-picture rate, 320-block slices at fill target 64 | at most 4.4 cycles per block | 4.234 | signed-off run, bench run picture_rate |
+| whole-picture rate, 320-block slices at fill target 64 | at most 4.4 cycles per block | 4.234 (at 9.76 bits per pixel) | signed-off run, bench run picture_rate |
 | size | about 31,000 cells | 31,524 after synthesis (29,645 without buffers and ties) | signed-off run |
 | starting utilization | 52%, padding excluded | 52.06% in the outline fixed at RTL freeze (52.01% at the freeze) | checks/floorplan.py |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signed-off run |
