@@ -2,6 +2,8 @@
 make signoff from a fresh clone at 4e77656
 ========================================
 
+.. image:: layout.png
+
 A fresh clone of 4e77656, with build/ a link to an empty folder, ran
 `make signoff`: the layout rebuilt from synthesis to GDS, the hand-off views,
 the routed layout's checks, the whole sign-off run and the project's scripts on
