@@ -1,6 +1,6 @@
-========================================
+==========================================
 make signoff from a fresh clone at 4e77656
-========================================
+==========================================
 
 .. image:: layout.png
 
