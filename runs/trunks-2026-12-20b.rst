@@ -2,7 +2,9 @@
 Layout of the RTL fixes at 12a8f60
 ==========================================
 
-The RTL change at 12a8f60 (start, commit and link-opening rules, fill target
+.. image:: signoff-2026-12-20e/layout.png
+
+The routed layout of c2c6cfa, the last run below. The RTL change at 12a8f60 (start, commit and link-opening rules, fill target
 limit 64) gave 32,165 cells after synthesis against 31,366, and the unchanged
 flow laid it out with setup and hold met but 21 clock trunk wires below Metal4
 on 8 trunk nets, and with an outline grown to 2279.52 x 1519.56 um, since the
