@@ -83,10 +83,12 @@ final-netlist: $(FINAL_GDS)
 	STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(FINAL_DIR) NETLIST_OUT=$(FINAL_NETLIST) \
 	    $(PNR) -exit flow/write_netlist.tcl > $(FINAL_DIR)/write_netlist.log 2>&1
 
+# the release bars by default; SIGNOFF_OPTIONS="--release --record" also renews runs/signoff.csv
+SIGNOFF_OPTIONS ?= --release
 signoff: power-sources final-netlist eco views
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	exit $$status
