@@ -26,8 +26,7 @@ set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name vdcm_edec_$corner $stage_output/vdcm_edec_$corner.lib
 
-# abstract and netlist, once
+# netlist, once
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $stage_output/vdcm_edec.lef
     write_verilog $stage_output/vdcm_edec.v
 }
