@@ -110,6 +110,10 @@ views: $(FINAL_GDS)
 	    STAGE_OUTPUT=$(VIEWS_DIR) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
+	STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(VIEWS_DIR) \
+	    $(PNR) -exit flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	    || { tail -5 $(VIEWS_DIR)/abstract.log; exit 1; }
+	$(PYTHON_EXE) checks/abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_DEF)
 	$(PYTHON_EXE) flow/pin_order.py $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg
 	{ $(PYTHON_EXE) checks/clock_trunks.py $(FINAL_DEF); $(PYTHON_EXE) checks/padding.py $(FINAL_DEF); \
 	  $(PYTHON_EXE) checks/reserved_tracks.py $(FINAL_DEF); } > $(VIEWS_DIR)/$(DESIGN)_rules.txt 2>&1 \
