@@ -23,7 +23,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ECO_DB := $(FLOW_BUILD)/eco/eco.odb
 KLAYOUT ?= klayout
 
-.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route final eco layout-picture checks-placed checks-routed clock-skew FORCE
+.PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route final eco layout-picture unit-picture path-excerpt checks-placed checks-routed clock-skew FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan_swap: $(SWAP_DB)
@@ -132,6 +132,26 @@ layout-picture: doc/layout_placed.png
 doc/layout_placed.png: $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/place.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
 	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/place/image_doc.log 2>&1
+
+# layout by unit
+# drawn from the final DEF as it stands, so the target never rebuilds the layout.
+# the wide picture is for run records and the narrow one for the README.
+UNIT_PICTURE_DIR := $(FLOW_BUILD)/pictures
+unit-picture: $(UNIT_PICTURE_DIR)/units.png
+$(UNIT_PICTURE_DIR)/units.png: $(FINAL_DEF) flow/unit_picture.py
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/units_600.png
+	$(PYTHON_EXE) flow/unit_picture.py $(FINAL_DEF) --counts $(@D)/unit_cells.tsv \
+	    --png $(@D)/units_600.png 600 --png $@ 1200
+
+# worst paths of a sign-off run as reStructuredText, for run records
+# the excerpt is written outside the run's folder, since the sign-off command
+# refuses to reuse a folder that holds a file it did not write
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+PATH_EXCERPT ?= $(FLOW_BUILD)/paths/worst_paths.rst
+path-excerpt:
+	@mkdir -p $(dir $(PATH_EXCERPT))
+	$(PYTHON_EXE) flow/path_excerpt.py $(SIGNOFF_OUT) -o $(PATH_EXCERPT)
 
 checks-placed: $(PLACE_DB)
 	$(PYTHON_EXE) checks/padding.py $(FLOW_BUILD)/place/place.def
