@@ -136,3 +136,66 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; in the RTL scan_out is tied low and scan_in is unread"
+
+# planted faults
+[[fault]]
+name = "trunk_on_metal3"
+build = "python3 tests/faults/trunk_on_metal3.py build/vdcm_edec/final/vdcm_edec.def"
+command = "python3 checks/clock_trunks.py build/vdcm_edec/final/vdcm_edec.def"
+says = "by layer Metal3 1"
+release = true
+
+[[fault]]
+name = "padding_neighbour"
+build = "python3 tests/faults/padding_neighbour.py build/vdcm_edec/final/vdcm_edec.def"
+command = "python3 checks/padding.py build/vdcm_edec/final/vdcm_edec.def"
+says = "no free site on the right"
+release = true
+
+[[fault]]
+name = "reserved_track_wire"
+build = "python3 tests/faults/reserved_track_wire.py build/vdcm_edec/final/vdcm_edec.def"
+command = "python3 checks/reserved_tracks.py build/vdcm_edec/final/vdcm_edec.def"
+says = "near the reserved track"
+release = true
+
+[[fault]]
+name = "flipped_macro"
+build = "python3 tests/faults/flipped_macro.py build/vdcm_edec/final/vdcm_edec.def"
+command = "python3 checks/floorplan.py --floorplan build/vdcm_edec/floorplan/floorplan.def build/vdcm_edec/final/vdcm_edec.def"
+says = "faces FS, not N"
+needs = ["build/vdcm_edec/floorplan/floorplan.def"]
+release = true
+
+# the final GDS is taken as up to date, so that make runs the skew check alone
+[[fault]]
+name = "weak_clock_buffer"
+build = "make --no-print-directory -f tests/faults/faults.mk weak-clock-buffer"
+command = "make --no-print-directory -o build/vdcm_edec/final/vdcm_edec.gds clock-skew"
+says = "over the limit"
+needs = ["build/vdcm_edec/final/vdcm_edec.odb"]
+release = true
+
+[[fault]]
+name = "scan_swapped"
+build = "python3 tests/faults/scan_swapped.py build/vdcm_edec/final/vdcm_edec_final.v"
+command = "make --no-print-directory scan-shift SCAN_SHIFT_NETLIST=build/vdcm_edec/final/vdcm_edec_final.v SCAN_SHIFT_DIR=build/faults/scan_shift"
+says = "SCAN TRACE FAIL"
+needs = ["build/vdcm_edec/final/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/vdcm_edec/final/vdcm_edec_final.v"
+command = "make --no-print-directory scan-shift SCAN_SHIFT_NETLIST=build/vdcm_edec/final/vdcm_edec_final.v SCAN_SHIFT_DIR=build/faults/scan_shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/vdcm_edec/final/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "abstract_closed_track"
+build = "python3 tests/faults/abstract_closed_track.py build/vdcm_edec/views/vdcm_edec.lef"
+command = "python3 checks/abstract.py build/vdcm_edec/views/vdcm_edec.lef build/vdcm_edec/final/vdcm_edec.def"
+says = "reserved Metal5 tracks from y"
+needs = ["build/vdcm_edec/final/vdcm_edec.def", "build/vdcm_edec/views/vdcm_edec.lef"]
+release = true
