@@ -304,6 +304,74 @@ After a reset of the core or link domain, software restarts the receiver at a
 picture start and then writes START. link_ready stays low until the core has
 taken the command, so the first word taken is the first of the new picture.
 
+A START write that the core takes is acknowledged after a round trip through
+two-stage synchronizers in both directions. The register file raises its start
+request at the first clk_cfg edge that samples the write, but not before the
+third clk_cfg edge after the later of rst_core_n and rst_link_n rises, since
+the end of those resets reaches it through a two-stage synchronizer. Counted
+from the edge that raises the request (edge 0), the stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_cfg edge
+     - Registered at that edge
+   * - 0
+     - start request raised
+   * - 0 to 1
+     - request taken through the core's two-stage synchronizer, and the core's
+       acknowledge raised with BUSY, 2 to 3 clk_core cycles after edge 0
+   * - 1
+     - first synchronizer stage of the acknowledge
+   * - 2
+     - second synchronizer stage
+   * - 3
+     - cfg_ack raised and the start request lowered
+
+This gives the following acknowledge times at the rated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - START write of 1
+     - Counted from
+     - cfg_ack rises at
+     - Least
+     - Most
+   * - to an idle core, with the core and link domains out of reset
+     - the clk_cfg edge that first samples the write
+     - the third clk_cfg edge after it
+     - 3 cycles
+     - 3 cycles
+   * - waiting for a core or link reset, or first sampled at most three
+       clk_cfg edges after it ends
+     - the later of rst_core_n and rst_link_n rising
+     - the sixth clk_cfg edge after it
+     - 5 cycles
+     - 6 cycles
+   * - while the core is decoding (BUSY)
+     - the clk_cfg edge that first samples the write
+     - that edge
+     - 0 cycles
+     - 0 cycles
+
+The phase of the reset end against clk_cfg gives the range of the second row.
+A reset end within a flop's recovery time of a clk_cfg edge can be taken one
+edge later, which adds at most that recovery time to the most. The phase
+between clk_core and clk_cfg changes nothing at the rated clocks, because the
+core's part (17.4 to 26.1 ns) ends well inside one clk_cfg cycle of 40 ns, and
+the core's own reset synchronizer has ended long before the request arrives.
+
+The counts hold whenever three clk_core cycles, plus a flop's delay and setup
+time, are shorter than one clk_cfg cycle, so a slower clk_cfg keeps them. Since
+each clock may run slower than its rating, clk_core can break this condition
+(below about 75 MHz with clk_cfg at 25 MHz). Every clk_cfg edge that falls
+within the core's part then delays cfg_ack by one edge. With clock periods
+Tcore and Tcfg, cfg_ack then rises at least 3 + floor(2 Tcore / Tcfg) and at
+most 3 + floor(3 Tcore / Tcfg) clk_cfg cycles after the edge that raises the
+request, and one cycle later when the core's acknowledge arrives within a setup
+time of a clk_cfg edge. This holds while clk_core is not slower than clk_cfg.
+
 Requests that meet
 ==================
 
@@ -324,7 +392,7 @@ Requests that meet
    * - START write during a core or link reset, or in the first cycles after
        it
      - cfg_ack is held back until both domains are out of reset and the core
-       has taken the command
+       has taken the command, at the time given under Start command
    * - core or link reset while a START write waits for its cfg_ack, even
        one that the core has just taken
      - the request is withdrawn and raised again after the reset; the core
