@@ -96,17 +96,26 @@ signoff: power-sources final-netlist eco views
 # hand-off views
 # the GDS and DEF of the final layout; netlist, LEF abstract, Liberty timing
 # models and SPEF at the slow, typical and fast corners, each corner in a
-# session of its own; the constraints, without the ports' driving cells; the
-# pin order by edge; the report of the three manufacturability checks
+# session of its own; constraints of each mode at each corner that read without
+# the sign-off command; the pin order by edge; the report of the three
+# manufacturability checks
 VIEWS_DIR := $(BUILD)/views
 .PHONY: views
 views: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC) $(VIEWS_DIR)/
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/$(DESIGN)_model.sdc
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_model.sdc STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb \
+	    VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) STAGE_OUTPUT=$(VIEWS_DIR) \
+	    $(OPENROAD) -threads 4 -exit flow/view_parasitics.tcl > $(VIEWS_DIR)/parasitics_$$corner.log 2>&1 \
+	        || { tail -5 $(VIEWS_DIR)/parasitics_$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	        VIEW_MODE_SDC=constraints/$(DESIGN)_$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc \
+	        $(OPENROAD) -threads 4 -exit flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
+	            || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    grep -v set_driving_cell $(VIEWS_DIR)/$(DESIGN)_func_$$corner.sdc > $(VIEWS_DIR)/$(DESIGN)_model_$$corner.sdc; \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_model_$$corner.sdc STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb \
 	    STAGE_OUTPUT=$(VIEWS_DIR) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
@@ -118,4 +127,30 @@ views: $(FINAL_GDS)
 	{ $(PYTHON_EXE) checks/clock_trunks.py $(FINAL_DEF); $(PYTHON_EXE) checks/padding.py $(FINAL_DEF); \
 	  $(PYTHON_EXE) checks/reserved_tracks.py $(FINAL_DEF); } > $(VIEWS_DIR)/$(DESIGN)_rules.txt 2>&1 \
 	    || { cat $(VIEWS_DIR)/$(DESIGN)_rules.txt; exit 1; }
+	$(MAKE) --no-print-directory views-readback
 	ls $(VIEWS_DIR)
+
+# read-back of the hand-off views
+# every mode and corner in a timing session of its own that reads only the
+# kit's Liberty, the netlist, the corner's SPEF and the mode's constraints
+STA ?= sta
+READBACK_DIR := $(BUILD)/readback
+READBACK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+
+.PHONY: views-readback
+views-readback:
+	@mkdir -p $(READBACK_DIR)
+	rm -f $(READBACK_DIR)/*
+	for run in $(READBACK_RUNS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$${run%_*} VIEW_CORNER=$${run#*_} READBACK_OUT=$(READBACK_DIR)/$$run \
+	    $(STA) -no_init -no_splash -threads 4 -exit flow/readback.tcl > $(READBACK_DIR)/$$run.log 2>&1 \
+	        || { tail -5 $(READBACK_DIR)/$$run.log; exit 1; }; \
+	    tail -1 $(READBACK_DIR)/$$run.log; \
+	done
+	{ printf '%-6s %-5s %8s %8s\n' mode corner setup hold; \
+	  cat $(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(run).slack); } > $(VIEWS_DIR)/$(DESIGN)_readback.txt
+	{ printf '%-6s %-5s %-9s %-6s %6s %8s %8s\n' mode corner interface ports budget setup hold; \
+	  cat $(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(run).ports); echo; \
+	  printf '%-5s %-8s %-18s %4s %8s %8s\n' corner clock sinks pins least most; \
+	  cat $(foreach corner,slow typ fast,$(READBACK_DIR)/func_$(corner).latency); } > $(VIEWS_DIR)/$(DESIGN)_port_timing.txt
+	cat $(VIEWS_DIR)/$(DESIGN)_readback.txt

@@ -32,15 +32,32 @@ layout, and ``make signoff`` builds them with the rest.
    * - timing models
      - vdcm_edec_slow.lib, vdcm_edec_typ.lib, vdcm_edec_fast.lib
      - Liberty at the slow, typical and fast corners, each written in a session
-       of its own from the constraints without the ports' driving cells
+       of its own from that corner's func constraints without the ports'
+       driving cells
    * - parasitics
      - vdcm_edec_slow.spef, vdcm_edec_typ.spef, vdcm_edec_fast.spef
-     - extracted with the kit's nominal rules at every corner; the sign-off
-       run scales capacitance by 1.12 and 0.88 at the slow and fast corners,
-       so these views are a little optimistic at the slow corner
+     - the parasitics that the sign-off run times at each corner, extracted
+       with the kit's rules, with the capacitance scaled by 1.12 at the slow
+       corner and by 0.88 at the fast corner and the resistance nominal
    * - constraints
-     - vdcm_edec_func.sdc, vdcm_edec_shift.sdc, vdcm_edec_crossings.sdc
-     - func and shift modes
+     - vdcm_edec_func_slow.sdc, vdcm_edec_func_typ.sdc,
+       vdcm_edec_func_fast.sdc, vdcm_edec_shift_slow.sdc,
+       vdcm_edec_shift_typ.sdc, vdcm_edec_shift_fast.sdc
+     - func and shift modes at each corner, crossings included, for any timing
+       session with the netlist and the corner's SPEF. Port delays count from
+       the register clock pin nearest the mean clock arrival of its clock
+       (-reference_pin), and that register differs between corners.
+   * - read-back
+     - vdcm_edec_readback.txt
+     - worst setup and hold slack in each mode and corner, from a session that
+       reads only the kit's Liberty, the netlist, the SPEF and the constraints.
+       The sign-off run times the cells with the flow platform's copy of the
+       kit's Liberty, an older revision, and gives up to 0.064 ns more slack.
+   * - port timing
+     - vdcm_edec_port_timing.txt
+     - worst slack at the link, output, register and scan ports against their
+       budgets, and the earliest and latest clock arrival at the port
+       registers and the SRAMs, with the 5% derates of the constraints
    * - pin order
      - vdcm_edec_pin_order.cfg
      - pins by edge, in order, with their positions

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/backend.tcl
+set_thread_count 4
 
 # one corner a session, since a view written with several corners loaded takes
 # the slow corner's delays
@@ -11,18 +12,13 @@ read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
 read_db $::env(STAGE_INPUT)
 
 # parasitics
-# the kit's extraction rules are nominal, and the views take them at every
-# corner; sign-off scales the capacitance by 1.12 and 0.88 at the slow and
-# fast corners, so these views are a little optimistic at the slow corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_output/vdcm_edec_$corner.spef
+# extracted from the DEF in a session of their own, with the capacitance of the
+# corner as sign-off takes it
 read_spef $stage_output/vdcm_edec_$corner.spef
 
 # timing model
-# the constraints without the ports' driving cells, which the model would
-# otherwise count into every arc
-set clock_tree_built 1
+# the corner's hand-off constraints without the ports' driving cells, which the
+# model would otherwise count into every arc
 read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name vdcm_edec_$corner $stage_output/vdcm_edec_$corner.lib
 
