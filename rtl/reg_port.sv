@@ -61,9 +61,13 @@ module reg_port (
     .q     (start_ack_sync)
   );
 
+  // The core or link reset clears BUSY, and only it clears this synchronizer.
+  // A config reset leaves it running, so that a START write carried over a
+  // config reset still sees a decoding core as BUSY and is not raised as a
+  // request that the core would never take.
   sync_2ff u_sync_busy (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_reset_n),
     .d     (busy),
     .q     (busy_sync)
   );

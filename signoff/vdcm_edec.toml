@@ -90,8 +90,8 @@ reason = "Gray pointers of the link FIFO, and the single-bit request and acknowl
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
-reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO, and withdraws a start request through a synchronizer in the config domain"
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_busy.sync_q2", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO, withdraws a start request through a synchronizer in the config domain, and clears the config domain's BUSY synchronizer, which a config reset leaves running"
 
 [[crossing]]
 scheme = "reset"
@@ -104,8 +104,8 @@ reason = "the config reset is released through its own reset synchronizer"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_link_n"]
-to = ["u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
-reason = "the link reset is released through the link and core reset synchronizers, since it also holds the core, and sets the LINK_RESET status and withdraws a start request through synchronizers in the config domain"
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_busy.sync_q2", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the link reset is released through the link and core reset synchronizers, since it also holds the core, sets the LINK_RESET status and withdraws a start request through synchronizers in the config domain, and clears the config domain's BUSY synchronizer"
 
 [[crossing]]
 scheme = "reset"
