@@ -43,6 +43,9 @@ check_antennas -report_file $stage_output/antenna_global.rpt
 # the trunk pins get their via stacks first. a trunk net that still has wire
 # below Metal4 loses its wiring and is routed again from new stacks, for up to
 # four more rounds, since a round that moves one net can displace a neighbour.
+# in the rounds the Metal2 landings get side blockages too. a neighbour on the
+# next Metal2 track made the router move a clock gate's Via1 and Via2 off the
+# track grid and join them to the Via3 by a Metal3 jog of 25 nm.
 source [file dirname [info script]]/trunk_access.tcl
 set trunks [clock_trunk_nets]
 set trunk_names {}
@@ -61,7 +64,7 @@ for {set round 1} {$round <= 4 && [llength $low_trunks]} {incr round} {
         odb::dbWire_destroy [$net getWire]
     }
     trunk_pin_stacks $low_trunks
-    stack_side_blockages $::stack_points {Metal4}
+    stack_side_blockages $::stack_points {Metal2 Metal4}
     detailed_route -first_nets $trunk_names -output_drc $stage_output/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600
     set violations [detailed_route_num_drvs]
     remove_stack_blockages
