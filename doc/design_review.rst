@@ -228,3 +228,33 @@ were already handled by the specification and are covered by new tests.
        another slice length right after it; every picture decodes with the
        committed set. Before the fix the commit at +3 was carried out late
        and picture 58 decoded with the later slice length
+
+One more case was found before release 1.0, when the acknowledge time of a
+START write was derived for the interface, and it was fixed in the RTL at
+commit e7e45bf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-19
+     - A START write held over a config reset while the core decodes was never
+       acknowledged. The config reset cleared the BUSY synchronizer, so at
+       the first edge after the reset the write raised a start request, which
+       a decoding core never takes, and the register port hung with cfg_ack
+       low.
+     - high
+     - the BUSY synchronizer in the config domain is cleared by the core and
+       link resets only, so a START write after a config reset sees the core
+       busy and is acknowledged with no effect.
+     - testbench runs start_resets and resets: config resets over a START
+       write while the core decodes and after an idle core has taken it, and
+       over a COMMIT write held for the core's copy; cfg_ack must rise at the
+       third clk_cfg edge after the reset and the command take effect once.
+       Before the fix it failed with "no cfg_ack within 6 clk_cfg edges after
+       rst_cfg_n rose"

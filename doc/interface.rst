@@ -194,6 +194,13 @@ cfg_ack is low. cfg_rdata is 0 outside a read acknowledge. No cfg_ack is given
 while rst_cfg_n is asserted. Every access is acknowledged, at mapped and
 unmapped addresses alike.
 
+The end of a config reset reaches the register file through a two-stage
+synchronizer, so the first clk_cfg edge that samples cfg_req after rst_cfg_n
+rises is the third, or the fourth when rst_cfg_n rises within a flop's recovery
+time of an edge. A write whose cfg_req is still high then is carried out as a
+new request. STATUS.BUSY is not cleared by a config reset and shows the core's
+state from that edge on.
+
 Register map
 ------------
 
@@ -241,7 +248,7 @@ ignore writes. An unmapped address reads 0 and ignores writes.
    * - 0x0018
      - STATUS
      - RO, W1C
-     - 0
+     - 0, BUSY aside
      - see below
 
 .. list-table:: STATUS bits
@@ -261,7 +268,8 @@ ignore writes. An unmapped address reads 0 and ignores writes.
      - the link domain has been reset; write 1 to clear
 
 BUSY is the core's state through a two-stage synchronizer, so it can trail the
-core by up to three clk_cfg cycles. LINK_RESET is set while rst_link_n is
+core by up to three clk_cfg cycles. A core or link reset clears it, and a
+config reset does not. LINK_RESET is set while rst_link_n is
 asserted and stays set until software writes 1 to it; a write of 1 while the
 link is still in reset leaves it set. At power-up LINK_RESET therefore reads 1
 when rst_link_n is released later than about two clk_cfg cycles before
@@ -354,6 +362,11 @@ This gives the following acknowledge times at the rated clocks.
      - that edge
      - 0 cycles
      - 0 cycles
+   * - held over a config reset while the core is decoding
+     - rst_cfg_n rising
+     - the third clk_cfg edge after it
+     - 2 cycles
+     - 3 cycles
 
 The phase of the reset end against clk_cfg gives the range of the second row.
 A reset end within a flop's recovery time of a clk_cfg edge can be taken one

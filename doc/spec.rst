@@ -401,7 +401,10 @@ its rated frequency. Each domain has its own
 active-low reset, asserted asynchronously and released through a two-stage
 synchronizer in its domain. A reset of one domain also holds both sides of
 every crossing that touches it, and no port accepts a transfer while the logic
-behind it is in reset. Each reset alone has this effect:
+behind it is in reset. The one exception is the BUSY level of the core: its
+synchronizer in the config domain is cleared by the core and link resets only,
+so that after a config reset the register file still sees a decoding core as
+busy. Each reset alone has this effect:
 
 .. list-table::
    :header-rows: 1
