@@ -657,3 +657,8 @@ command, acknowledges START and COMMIT writes only once they have taken effect,
 and lowers the fill target limit to 64. Synthesis then gave 31,532 cells
 against 31,366 before. The outline was kept: the floorplan sizes it from the
 cell area measured at the freeze.
+
+At commit e7e45bf, before release 1.0, the BUSY synchronizer of the register
+file stopped being cleared by a config reset, so that a START write held over
+that reset while the core decodes is acknowledged (the Design review
+document, row DR-19). Synthesis then gave 31,422 cells, in the same outline.
