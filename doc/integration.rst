@@ -27,8 +27,9 @@ layout, and ``make signoff`` builds them with the rest.
      - final Verilog netlist with scan, for gate simulation and equivalence
    * - LEF abstract
      - vdcm_edec.lef
-     - signal pins on Metal2 and Metal3, supply pins on TopMetal1,
-       obstructions
+     - signal pins on Metal2 and Metal3 as drawn, supply pins on TopMetal1,
+       obstructions by layer and the outline as OVERLAP shapes (Routing over
+       the block)
    * - timing models
      - vdcm_edec_slow.lib, vdcm_edec_typ.lib, vdcm_edec_fast.lib
      - Liberty at the slow, typical and fast corners, each written in a session
@@ -77,25 +78,188 @@ fifth of the width by a quarter of the height. The chip's trim fuse bank for
 gamma and panel timing sits in that corner. The keep-out holds no cell, wire or
 grid shape of the block on any layer, and the top level may use it freely.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 2,273.28 x 1,515.78 um
+   * - keep-out
+     - (1,818.24, 1,134.00) to (2,273.28, 1,515.78) um from the block's origin
+   * - outline in the LEF abstract
+     - SIZE of the whole rectangle, and OBS shapes on the kit's OVERLAP layer
+       that cover the rectangle less the keep-out
+
+OpenROAD's detailed placement reads the OVERLAP shapes and leaves the chip's
+cells in the keep-out. A legalizer that ignores them takes the whole rectangle
+as the block's and moves such cells out of it, so with one the cells in the
+keep-out are placed as fixed before legalizing.
+
 The link input pins lie on the west edge, so the block goes beside the eDP
 receiver with the receiver to its west. The output pins lie on the east edge
 below the keep-out and face the reconstruction block. The register port,
-clocks, resets and scan pins lie on the south edge.
+clocks, resets and scan pins lie on the south edge. The pin order file gives
+each pin's layer and position.
 
 Routing over the block
 ======================
 
 Signals of the block use Metal1 to Metal5. Metal5 and TopMetal1 carry the
-block's power grid. TopMetal2 belongs to the chip. One Metal5 track in five,
-counted from the block's first Metal5 track, is kept empty across the whole
-block for the chip's own routing.
+block's power grid. The LEF abstract gives the chip the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the block, outside the keep-out
+   * - Metal1 to Metal4
+     - obstructed, with a minimum space left around each signal pin on Metal2
+       and Metal3 so that the chip can reach it from the edge
+   * - Metal5
+     - obstructed except the reserved tracks: every fifth Metal5 track from
+       y = 0.42 um, at a pitch of 2.10 um, 722 tracks, each free across the
+       whole block for a chip wire of minimum width (0.20 um); the
+       obstructions between them are declared at minimum width and leave
+       0.31 um clear on each side of a track's centre
+   * - TopMetal1
+     - only the supply pins; the chip may route between the straps
+   * - TopMetal2
+     - free; it belongs to the chip
+   * - every layer in the keep-out
+     - free
+
+checks/abstract.py holds the abstract to the final layout in ``make views``:
+nothing in the keep-out on any layer, every reserved Metal5 track free across
+the block, every pin as drawn and on its edge, no shape on TopMetal2, and every
+shape of the layout covered by the abstract.
+
+The block is delivered without metal fill, and the sign-off run's DRC deck
+does not include the density rules. The chip's fill over the block keeps the
+kit's fill spacing to the block's shapes, leaves the reserved Metal5 tracks
+free until the chip's own routing is done, and is checked for density with the
+whole chip.
 
 Power
 =====
 
 The block's supply pins VDD and VSS are TopMetal1 straps running north and
-south. The chip's TopMetal2 grid connects to them. The static IR drop limit of
-3% per rail is shared between the block and the chip, since their drops add.
+south. The chip's TopMetal2 grid connects to them by TopVia2 where it crosses
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - TopMetal1 straps
+     - 6.0 um wide, each net at a pitch of 80 um; VSS centred at
+       x = 30.08 um, VDD at x = 70.08 um, then every 80 um
+   * - extra strap
+     - VSS at x = 880.68 um, between the macro columns, in four pieces
+   * - straps east of the keep-out's west edge
+     - end at y = 1,132.36 um, below the keep-out
+   * - Metal5
+     - straps over each SRAM, between the reserved tracks
+
+The static IR-drop limit of 3% per rail is shared between the block and the
+chip, since their drops add. The whole sign-off run on the release 1.0
+layout measured the block's own drop, from the chip's feed points to the worst
+cell, at 0.31% of VDD (3.74 mV) and 0.33% of VSS (3.97 mV), with the power of
+the testbench's workload run (35.3 mW). The feed points are where an assumed
+chip TopMetal2 grid of east-west straps at a pitch of 100 um, from y = 50 um,
+crosses each of the block's TopMetal1 straps (flow/power_sources.py), and each
+is held at the ideal supply. For this figure to hold, the chip's grid must cross every
+TopMetal1 strap at least as often, with vias at each crossing, and keep its
+own drop at those points within the rest of the budget, 2.69% on VDD and
+2.67% on VSS.
+
+Timing at the boundary
+======================
+
+The port budgets of the vdcm_edec specification count from the mean clock
+arrival at the block's port registers, so the chip's tree balances the
+receiver's and the reconstruction block's registers against these arrivals.
+The figures below are from ``make views`` on the release 1.0 layout
+(vdcm_edec_port_timing.txt), with the kit's Liberty, the SPEF of each corner
+and the 5% derates of the constraints.
+
+.. list-table:: Clock arrival at the block's sinks (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Pins
+     - Slow, least
+     - Slow, most
+     - Fast, least
+     - Fast, most
+   * - clk_link
+     - registers of the link input and link_ready
+     - 521
+     - 0.862
+     - 1.053
+     - 0.374
+     - 0.457
+   * - clk_core
+     - registers of the output port
+     - 170
+     - 1.390
+     - 1.663
+     - 0.619
+     - 0.748
+   * - clk_core
+     - SRAM clock pins
+     - 16
+     - 1.260
+     - 1.456
+     - 0.549
+     - 0.667
+   * - clk_cfg
+     - registers of the register port
+     - 118
+     - 0.579
+     - 0.674
+     - 0.242
+     - 0.287
+
+.. list-table:: Worst slack at each interface (ns), setup at the slow corner and hold at the fast corner
+   :header-rows: 1
+
+   * - Interface
+     - Budget in and out, func / shift
+     - func setup, in / out
+     - func hold, in / out
+     - shift setup, in / out
+     - shift hold, in / out
+   * - link
+     - 4.2 / 4.2
+     - 3.309 / 5.147
+     - 0.186 / 0.220
+     - 32.893 / 34.731
+     - 0.186 / 0.220
+   * - output
+     - 3.9 / 3.9
+     - 1.899 / 3.210
+     - 0.161 / 0.279
+     - 33.204 / 34.515
+     - 0.161 / 0.279
+   * - register port
+     - 18.0 / 18.0
+     - 17.303 / 20.878
+     - 0.185 / 0.232
+     - 17.303 / 20.878
+     - 0.185 / 0.232
+   * - scan
+     - 1.0 / 18.0
+     - 5.613 / 5.268
+     - 0.142 / 0.192
+     - 19.918 / 19.573
+     - 0.142 / 0.192
+
+The shift mode runs every clock at 40 ns, so the link and output ports there
+keep their functional budgets against a longer period. In func nothing reads
+the scan ports, and they carry a nominal budget of 1 ns.
 
 Clocks and resets
 =================
@@ -111,8 +275,46 @@ sent before its restart is taken.
 Test
 ====
 
-The block has eight scan chains, scan_in[i] to scan_out[i]. Chains 0 to 5 are
-in the core domain, chain 6 in the link domain and chain 7 in the config
-domain. In shift mode each clock runs at 40 ns from its own port, scan_en is 1
-and scan_mode is 1. scan_mode also makes every reset come straight from its
-port.
+Every flip-flop of the block, 4,423 in all, is a scan flip-flop on one of
+eight chains, scan_in[i] to scan_out[i]. No chain crosses a clock domain, so
+none has a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 4
+     - clk_core
+     - 627 each
+   * - 5
+     - clk_core
+     - 624
+   * - 6
+     - clk_link
+     - 533
+   * - 7
+     - clk_cfg
+     - 131
+
+Shift runs with scan_mode and scan_en at 1 and rst_core_n, rst_link_n and
+rst_cfg_n held at 1. scan_mode takes every reset straight from its port,
+around the reset synchronizers, and scan_en opens every clock gate. Each clock
+runs at 40 ns from its own port, and the tester drives scan_in and strobes
+scan_out within the register port's budget of 18 ns. The sign-off run times
+this as the mode shift. ``make scan-shift`` shifts a pattern through all eight
+chains of the final netlist in the simulator.
+
+The following is not covered by the block's deliverables:
+
+* No ATPG pattern set exists, and no stuck-at or transition fault coverage has
+  been computed. The capture cycle (scan_en at 0, scan_mode at 1) is not a
+  sign-off mode.
+* The SRAM arrays are not tested by anything in the block. Their BIST pins are
+  tied to 0, and the chip has no access to them. Only functional traffic
+  through the link input and the output reaches the arrays.
+* The logic at the SRAM pins is tested by scan only up to the registers that
+  drive the SRAM inputs and from the registers that take its outputs. The
+  paths through the macros themselves are covered only by ATPG with a memory
+  model, which has not been run.
