@@ -522,10 +522,11 @@ The regions are not fenced, and the placer follows the nets. The balance
 queue (512 flip-flops) takes the reports of all four lanes and has no pin or
 macro to stay near, so it settles in the south band between the west column
 and the lanes. Bit window 3 and lane 3 form one loop and stay together there,
-below row 3, whose pins face channel B. In the signed-off layout no path gives
-a reason to move them: the worst setup path that ends in the band has 1.392 ns
-of slack at the slow corner (the 252nd worst), against 1.258 ns for the block,
-and the worst hold path there 0.176 ns at the fast corner, against 0.063 ns.
+below row 3, whose pins face channel B. In the release 1.0 layout no path
+gives a reason to move them (the whole sign-off run signoff-2026-12-20f): the
+worst setup path that ends in the band has 1.561 ns of slack at the slow
+corner (the 268th worst), against 1.192 ns for the block, and the worst hold
+path there 0.192 ns at the fast corner, against 0.120 ns.
 
 Every route over a macro runs on Metal5, since the macros block Metal1 to
 Metal4, so vertical connections pass through the west column, the gap between

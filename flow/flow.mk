@@ -22,6 +22,7 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ECO_DB := $(FLOW_BUILD)/eco/eco.odb
 KLAYOUT ?= klayout
+UNIT_PICTURE_DIR := $(FLOW_BUILD)/pictures
 
 .PHONY: floorplan scan_swap pdn gpl1 scan_stitch place cts route final eco layout-picture unit-picture path-excerpt checks-placed checks-routed clock-skew FORCE
 
@@ -127,16 +128,14 @@ $(FLOW_BUILD)/route/route.png: $(ROUTE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/route/route.def IMAGE_PNG=$@ \
 	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/route/image.log 2>&1
 
-# the README picture, 600 pixels wide, is committed with this rule
-layout-picture: doc/layout_placed.png
-doc/layout_placed.png: $(PLACE_DB) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/place.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
-	    $(OPENROAD) -exit flow/image.tcl > $(FLOW_BUILD)/place/image_doc.log 2>&1
+# the README picture, 600 pixels wide, is the layout by unit, committed with this rule
+layout-picture: doc/layout_units.png
+doc/layout_units.png: $(UNIT_PICTURE_DIR)/units.png
+	cp $(UNIT_PICTURE_DIR)/units_600.png $@
 
 # layout by unit
 # drawn from the final DEF as it stands, so the target never rebuilds the layout.
 # the wide picture is for run records and the narrow one for the README.
-UNIT_PICTURE_DIR := $(FLOW_BUILD)/pictures
 unit-picture: $(UNIT_PICTURE_DIR)/units.png
 $(UNIT_PICTURE_DIR)/units.png: $(FINAL_DEF) flow/unit_picture.py
 	@mkdir -p $(@D)

@@ -127,3 +127,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 611,315
+   * - `whole sign-off run on the layout of the RTL fix <signoff-2026-12-20f/record.rst>`_
+     - 84be285
+     - GDS, whole sign-off: every check passed but the record, all three rules at 0
+     - +1.192
+     - 0
+     - +0.120 (fast)
+     - 0 (full capacity)
+     - 0
+     - 609,246
