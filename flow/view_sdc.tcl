@@ -17,7 +17,7 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.l
 read_spef $::env(VIEW_SPEF)
 
 # constraint lines
-# the sign-off helper is dropped, sourced files are taken in, and the clocks
+# the sign-off command's own procedures are dropped, sourced files are taken in, and the clocks
 # are propagated without the flow's switch
 proc constraint_lines {path} {
     set file [open $path]
