@@ -83,7 +83,9 @@ final-netlist: $(FINAL_GDS)
 	STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(FINAL_DIR) NETLIST_OUT=$(FINAL_NETLIST) \
 	    $(PNR) -exit flow/write_netlist.tcl > $(FINAL_DIR)/write_netlist.log 2>&1
 
-# the release bars by default; SIGNOFF_OPTIONS="--release --record" also renews runs/signoff.csv
+# the release bars by default. a release compares its figures with runs/signoff.csv,
+# which is renewed in a run of its own: SIGNOFF_OPTIONS=--record, or --record
+# with --only on the checks whose figures are recorded
 SIGNOFF_OPTIONS ?= --release
 signoff: power-sources final-netlist eco views
 	status=0; \

@@ -146,7 +146,8 @@ test. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
 `make signoff` (the layout rebuilt to GDS, the hand-off views, the routed
 layout's checks, the whole sign-off run with the release bars and planted
 faults, and the scan shift, four-state and lane checks on the final netlist;
-`SIGNOFF_OPTIONS="--release --record"` also renews runs/signoff.csv),
+the release run compares its figures with runs/signoff.csv, which
+`SIGNOFF_OPTIONS=--record` renews in a run of its own),
 `make unit-picture`, `make path-excerpt`, `make model`, `make cases`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
