@@ -3,16 +3,16 @@ vdcm_edec,bench_cycles_per_block,4
 vdcm_edec,bench_dense_cycles_per_block,4
 vdcm_edec,bench_link_words_per_block,3.236
 vdcm_edec,bench_picture_cycles_per_block,4.234
-vdcm_edec,cell_area_um2,611315
+vdcm_edec,cell_area_um2,609246
 vdcm_edec,core_area_um2,3.36413e+06
 vdcm_edec,die_area_um2,3.44579e+06
-vdcm_edec,excepted_endpoints,510
+vdcm_edec,excepted_endpoints,514
 vdcm_edec,exceptions,23
-vdcm_edec,hold_slack_ns,0.062795
+vdcm_edec,hold_slack_ns,0.120389
 vdcm_edec,max_delays_ns,8.695
 vdcm_edec,period_ns,8.695
-vdcm_edec,power_mw,35.3405
-vdcm_edec,setup_slack_ns,1.2583
-vdcm_edec,synth_cells,31524
+vdcm_edec,power_mw,35.2909
+vdcm_edec,setup_slack_ns,1.19231
+vdcm_edec,synth_cells,31414
 vdcm_edec,timed_endpoints,21392
-vdcm_edec,wire_length_um,2.46371e+06
+vdcm_edec,wire_length_um,2.52796e+06
