@@ -136,3 +136,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 609,246
+   * - `record run and release 1.0 from a fresh clone <release-1.0/record.rst>`_
+     - f7d6f5a, cd8709a
+     - GDS, release run: SIGNOFF PASS with the release bars, record 19 of 19, faults 8 of 8
+     - +1.192
+     - 0
+     - +0.120 (fast)
+     - 0 (full capacity)
+     - 0
+     - 609,246

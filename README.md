@@ -12,13 +12,15 @@ core clock.
 
 ![layout by unit](doc/layout_units.png)
 
-**Status: release 1.0.** The whole sign-off run in the func and shift modes at
-the slow, typical and fast corners passes every check on the routed layout
-that the flow at 84be285 builds from the RTL of e7e45bf, and the three
-manufacturability checks read 0 on it
-([run record](runs/signoff-2026-12-20f/record.rst)). Only the record check
-failed there, since the layout had changed; the release run renews it. Nothing
-is pending.
+**Status: release 1.0, signed off.** Release 1.0 is commit cd8709a. `make
+signoff` in a fresh clone of it rebuilt the routed layout that the flow at
+84be285 builds from the RTL of e7e45bf, and the sign-off command's release run
+gave SIGNOFF PASS in the func and shift modes at the slow, typical and fast
+corners, with nothing pending, the record check passing and the eight planted
+faults of the project's own checks caught. The three manufacturability checks
+read 0, and the project's own scripts passed
+([release run](runs/release-1.0/record.rst),
+[release notes](doc/release_notes.rst)).
 
 The RTL changed after its freeze to fix cases found by a second review of the
 plan and before release 1.0 (the design review document, rows DR-13 to DR-19):
@@ -38,42 +40,43 @@ the balance queue and the substream 3 lane, and the northeast keep-out.
 
 ## Targets and results
 
-Figures are from the [whole sign-off run](runs/signoff-2026-12-20f/record.rst)
-on the layout of 84be285, and the project's own checks on that layout, unless
-the From column says otherwise.
+Figures are from the [release run](runs/release-1.0/record.rst), `make
+signoff` in a fresh clone of cd8709a, and the project's own checks in that
+run, unless the From column says otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | every check but the record passes, 29 checks | sign-off run |
-| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | sign-off run |
-| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | sign-off run |
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release run |
+| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | release run |
+| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | release run |
 | clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns (core, link, config) | checks/clock_skew.tcl |
 | insertion delay | at most 2.7 ns | 1.578 ns (core) | checks/clock_skew.tcl |
-| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | sign-off run |
+| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | release run |
 | clock trunk wires below Metal4 | 0 | 0 | checks/clock_trunks.py |
 | padding violations | 0 | 0 | checks/padding.py |
 | block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | sign-off run |
-| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | sign-off run, bench run workload |
-| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | sign-off run, bench run dense |
-| whole-picture rate, 320-block slices at fill target 64 | at most 4.4 cycles per block | 4.234 (at 9.76 bits per pixel) | sign-off run, bench run picture_rate |
-| size | about 31,000 cells | 31,414 after synthesis (29,584 without buffers and ties) | sign-off run |
-| die area | at most 3,445,793 um2, the outline fixed at RTL freeze | 3,445,792 um2 (2,273.28 x 1,515.78 um) | sign-off run, goal |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | release run |
+| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | release run, bench run workload |
+| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | release run, bench run dense |
+| whole-picture rate, 320-block slices at fill target 64 | at most 4.4 cycles per block | 4.234 (at 9.76 bits per pixel) | release run, bench run picture_rate |
+| size | about 31,000 cells | 31,414 after synthesis (29,584 without buffers and ties) | release run |
+| die area | at most 3,445,793 um2, the outline fixed at RTL freeze | 3,445,792 um2 (2,273.28 x 1,515.78 um) | release run, goal |
 | starting utilization | 52%, padding excluded | 52.05% in the outline fixed at RTL freeze (52.01% at the freeze) | checks/floorplan.py |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off run |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | sign-off run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | release run |
 | scan shift through every chain | pass | pass, 8 chains | make scan-shift on the final netlist |
 | no unknown control output after reset | pass | pass | make xcheck |
 | LEF abstract true of the layout | pass | pass, 0 faults | checks/abstract.py in make views |
+| planted faults of the project's own checks | each caught | 8 of 8 | release run |
 
 The size check's bar in the limits is twice the requirements' estimate of
 about 31,000 cells, so the size target is judged by the figure in the table.
-The block is one level, so the sign-off run's timing is its flat timing. The
+The block is one level, so the release run's timing is its flat timing. The
 IR-drop figure rests on feed points where an assumed chip TopMetal2 grid of
 100 um pitch crosses the block's TopMetal1 pins (flow/power_sources.py). The
-hand-off SPEF and Liberty views carry the parasitics that the sign-off run
+hand-off SPEF and Liberty views carry the parasitics that the sign-off command
 times at each corner, and a read-back of the views alone gives slack within
-0.064 ns of the sign-off run in every mode and corner (doc/integration.rst).
+0.064 ns of the release run in every mode and corner (doc/integration.rst).
 
 ## Closed and open
 
@@ -86,9 +89,8 @@ all eight chains, constraints for the func and shift modes, synthesis,
 floorplan, power grid with the reserved Metal5 tracks, scan insertion,
 placement, clock trees, routing, GDS, the ECO stage (run on the routed design
 with nothing to fix), the hand-off views with the abstract check and the
-read-back, planted faults for each of the project's own checks (run in a
-release run), and the whole sign-off run with the three manufacturability
-checks at zero.
+read-back, planted faults for each of the project's own checks, and the
+release run with the three manufacturability checks at zero.
 
 Open: nothing in signoff/pending.
 
@@ -100,7 +102,7 @@ group times before they would run dry, so a small change of the stream could
 make it test lane starvation instead; the START acknowledge bounds of the
 interface hold while clk_core runs at least about three times as fast as
 clk_cfg, and the testbench checks them only at the rated clocks and the one
-slow clk_cfg case; the sign-off run times cells with the flow platform's copy
+slow clk_cfg case; the sign-off command times cells with the flow platform's copy
 of the kit's Liberty, an older revision than the kit's own, which gives 0.018
 ns less hold slack at the fast corner (0.102 ns) in the read-back; the routing
 stage draws the route of a two-pin clock trunk net that the router keeps
