@@ -19,7 +19,7 @@ without the eight SRAMs (1,205,201 um2).
      - Overflow
      - DRC
      - Cell area (um2)
-   * - `synthesis at three window sizes <synth-window-2026-12-19.rst>`_
+   * - `synthesis at three window sizes <synth-window-2026-12-19.rst>`__
      - 527b3d6
      - synthesis
      - +0.07 (estimate)
@@ -28,7 +28,7 @@ without the eight SRAMs (1,205,201 um2).
      - n/a
      - n/a
      - 399,870 / 426,539 / 458,466
-   * - `placement of the 160-bit design <place-2026-12-19/record.rst>`_
+   * - `placement of the 160-bit design <place-2026-12-19/record.rst>`__
      - 50d21ab
      - detailed placement
      - +0.93 (clk_core)
@@ -37,7 +37,7 @@ without the eight SRAMs (1,205,201 um2).
      - 1 track
      - not routed
      - 562,362
-   * - `lane loops placed at 96 and 160 bits <lane-loops-2026-12-19.rst>`_
+   * - `lane loops placed at 96 and 160 bits <lane-loops-2026-12-19.rst>`__
      - 7b7344c
      - detailed placement
      - +1.21 (worst loop, 96 bits)
@@ -46,7 +46,7 @@ without the eight SRAMs (1,205,201 um2).
      - not read
      - not routed
      - not read
-   * - `first whole sign-off run <signoff-2026-12-20a/record.rst>`_
+   * - `first whole sign-off run <signoff-2026-12-20a/record.rst>`__
      - 45c87fe
      - GDS, whole sign-off (FAIL on record only)
      - +1.236
@@ -55,7 +55,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 587,138
-   * - `clock trunk wires below Metal4 <trunks-2026-12-20/record.rst>`_
+   * - `clock trunk wires below Metal4 <trunks-2026-12-20/record.rst>`__
      - 8860cb9
      - routed
      - +1.134
@@ -64,7 +64,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0 router violations
      - not read
-   * - `recorded whole sign-off run <signoff-2026-12-20b/record.rst>`_
+   * - `recorded whole sign-off run <signoff-2026-12-20b/record.rst>`__
      - 62c8de6
      - GDS, whole sign-off: SIGNOFF PASS
      - +1.130
@@ -73,7 +73,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 590,052
-   * - `signed-off whole sign-off run <signoff-2026-12-20c/record.rst>`_
+   * - `signed-off whole sign-off run <signoff-2026-12-20c/record.rst>`__
      - 8860cb9
      - GDS, whole sign-off: SIGNOFF PASS, all three rules at 0
      - +1.130
@@ -82,7 +82,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 590,052
-   * - `make signoff from a fresh clone <clean-checkout-2026-12-20/record.rst>`_
+   * - `make signoff from a fresh clone <clean-checkout-2026-12-20/record.rst>`__
      - a0a4882
      - GDS, whole sign-off: SIGNOFF PASS, record within 2%
      - +1.130
@@ -91,7 +91,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 590,052
-   * - `layout of the RTL fixes <trunks-2026-12-20b.rst>`_
+   * - `layout of the RTL fixes <trunks-2026-12-20b.rst>`__
      - 3078b6e, c2c6cfa
      - GDS: trunk wires 21 -> 0, outline back to the frozen one
      - +1.252
@@ -100,7 +100,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0 router violations
      - not read
-   * - `whole sign-off run on the RTL fixes <signoff-2026-12-20d/record.rst>`_
+   * - `whole sign-off run on the RTL fixes <signoff-2026-12-20d/record.rst>`__
      - 126347b
      - GDS, whole sign-off: SIGNOFF PASS, a mutant survivor that showed a fault
      - +1.108
@@ -109,7 +109,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 610,908
-   * - `signed-off whole sign-off run <signoff-2026-12-20e/record.rst>`_
+   * - `signed-off whole sign-off run <signoff-2026-12-20e/record.rst>`__
      - 437b297
      - GDS, whole sign-off: SIGNOFF PASS, all three rules at 0
      - +1.258
@@ -118,7 +118,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 611,315
-   * - `make signoff from a fresh clone <clean-checkout-2026-12-20b/record.rst>`_
+   * - `make signoff from a fresh clone <clean-checkout-2026-12-20b/record.rst>`__
      - 4e77656
      - GDS, whole sign-off: SIGNOFF PASS, record 19 of 19
      - +1.258
@@ -127,7 +127,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 611,315
-   * - `whole sign-off run on the layout of the RTL fix <signoff-2026-12-20f/record.rst>`_
+   * - `whole sign-off run on the layout of the RTL fix <signoff-2026-12-20f/record.rst>`__
      - 84be285
      - GDS, whole sign-off: every check passed but the record, all three rules at 0
      - +1.192
@@ -136,7 +136,7 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 609,246
-   * - `record run and release 1.0 from a fresh clone <release-1.0/record.rst>`_
+   * - `record run and release 1.0 from a fresh clone <release-1.0/record.rst>`__
      - f7d6f5a, cd8709a
      - GDS, release run: SIGNOFF PASS with the release bars, record 19 of 19, faults 8 of 8
      - +1.192
