@@ -205,7 +205,9 @@ Register map
 ------------
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
-ignore writes. An unmapped address reads 0 and ignores writes.
+ignore writes. An unmapped address reads 0 and ignores writes. Release 1.0 has
+neither REVISION nor STATUS.STREAM_ERROR: there 0x001C is unmapped and STATUS
+bit 5 reads 0, so firmware tells the releases apart by reading REVISION.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +252,11 @@ ignore writes. An unmapped address reads 0 and ignores writes.
      - RO, W1C
      - 0, BUSY aside
      - see below
+   * - 0x001C
+     - REVISION
+     - RO
+     - 0x00000101
+     - 31:0 design release, 0x00000101 for release 1.1
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -266,6 +273,10 @@ ignore writes. An unmapped address reads 0 and ignores writes.
    * - 4
      - LINK_RESET
      - the link domain has been reset; write 1 to clear
+   * - 5
+     - STREAM_ERROR
+     - the core has parsed a block header with the reserved mode code 3; write
+       1 to clear
 
 BUSY is the core's state through a two-stage synchronizer, so it can trail the
 core by up to three clk_cfg cycles. A core or link reset clears it, and a
@@ -385,6 +396,118 @@ most 3 + floor(3 Tcore / Tcfg) clk_cfg cycles after the edge that raises the
 request, and one cycle later when the core's acknowledge arrives within a setup
 time of a clk_cfg edge. This holds while clk_core is not slower than clk_cfg.
 
+Stream error
+============
+
+A block header whose mode code is 3, which the stream syntax reserves, is
+decoded as transform mode, so the output words are the same as for mode code
+0. The core also reports it to software by setting STATUS.STREAM_ERROR, which
+stays set until software writes 1 to it. Reserved headers merge: the flag says
+that at least one was parsed since it was last cleared, not how many.
+
+The event crosses from clk_core to clk_cfg by a four-phase handshake. The core
+raises its request at the clk_core edge after the header is parsed and holds it
+until its two-stage synchronized acknowledge is high. The register file takes
+the request through a two-stage synchronizer and a third flop. It sets
+STREAM_ERROR at the edge at which the second stage is high and the third flop
+is still low, and the third flop is the acknowledge. A reserved header parsed
+while a handshake is in flight is held in a pending flop, and the request is
+raised again for it once the acknowledge has fallen.
+
+Set time
+--------
+
+The parse edge of a block is the clk_core edge at which the header lane takes
+its header. Its group 0 word is put on out_data at the second clk_core edge
+after the parse edge when no earlier word waits at the output, and later
+otherwise. Each synchronizer takes a new level at the first edge of its clock
+after the level changes, or at the second when the change falls within a setup
+time of the first. With clock periods Tcore and Tcfg, the handshake runs as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registered at
+   * - request raised
+     - the clk_core edge after the parse edge, or, for a header that waits,
+       the third or fourth clk_core edge after the acknowledge falls
+   * - STREAM_ERROR set and acknowledge raised
+     - the third or fourth clk_cfg edge after the request rises
+   * - request lowered
+     - the third or fourth clk_core edge after the acknowledge rises
+   * - acknowledge lowered
+     - the third or fourth clk_cfg edge after the request falls
+
+A STATUS read sampled at a clk_cfg edge returns the flag as registered before
+that edge, so a read sampled at the edge that sets STREAM_ERROR still returns
+0. This gives the following set times, counted from the parse edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserved header
+     - STREAM_ERROR set after more than
+     - and at most
+     - At the rated clocks
+   * - with no handshake in flight
+     - Tcore + 2 Tcfg
+     - Tcore + 4 Tcfg
+     - 88.7 to 168.7 ns
+   * - parsed while a handshake is in flight
+     - Tcore + 2 Tcfg
+     - 8 Tcore + 12 Tcfg
+     - 88.7 to 549.6 ns
+
+The second row is reached when the header is parsed just after the request of
+an earlier header rose: the rest of that handshake takes at most 8 Tcore +
+8 Tcfg, and the new request then sets the flag within 4 Tcfg. The formulas hold
+for every pair of clock periods, so at a 1 MHz clk_core and the rated clk_cfg a
+lone header sets the flag within 1.16 us and a waiting one within 8.48 us. In
+every case the flag is set only once for each handshake, so a write of 1 that
+clears it while a handshake is in flight does not bring it back unless a
+further reserved header is parsed.
+
+Clear and resets
+----------------
+
+A write of 1 to STREAM_ERROR clears it at the edge that samples the write. A
+write sampled at the edge that sets the flag leaves it set, and a write
+sampled at any later edge clears it. Bits 4 and 5 of one STATUS write are
+taken together, so a write of 0x30 clears LINK_RESET and STREAM_ERROR at one
+edge, and a write of 0x10 or 0x20 clears only the one flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - STREAM_ERROR
+     - Reserved header whose flag was not yet set when the reset began
+   * - rst_cfg_n
+     - cleared while the reset is asserted
+     - kept, and delivered after the reset: the flag is set at most 6 Tcfg
+       after rst_cfg_n rises, provided the reset lasted one clk_core period, or
+       within the set time from its parse edge if that ends later
+   * - rst_core_n or rst_link_n
+     - keeps its value
+     - lost, since the reset clears the request, the pending flop and both
+       synchronizers; a reserved header parsed after the reset sets the flag
+       as usual
+
+A config reset clears the register file's side of the handshake and the
+core's acknowledge synchronizer but not the request, so a header parsed
+before or during the reset sets the flag after it. A header whose flag was
+set less than 4 Tcore before rst_cfg_n falls can still hold its request then,
+and sets the flag once more after the reset. A core or link reset clears both
+sides of the request path together, so that no handshake restarts against a
+stale acknowledge. A header whose set edge falls within a flop's recovery time
+of the start of a core or link reset may set the flag or be lost. STATUS
+accesses in the first cycles after a reset follow the register port's rules:
+after a config reset the third clk_cfg edge after rst_cfg_n rises is the first
+that samples cfg_req, and after a core or link reset accesses continue
+unchanged.
+
 Requests that meet
 ==================
 
@@ -400,6 +523,18 @@ Requests that meet
      - the working register changes; the committed set does not
    * - STATUS write of 1 to LINK_RESET while rst_link_n is asserted
      - the flag stays set
+   * - STATUS write of 1 to STREAM_ERROR at the edge that sets it
+     - the flag stays set
+   * - STATUS write of 1 to STREAM_ERROR while a handshake is in flight
+     - the flag is cleared and stays clear until a further reserved header is
+       parsed, which sets it again at the time given under Set time
+   * - reserved header parsed before a clear whose handshake is still waiting
+     - the flag is set again after the clear, within the set time of a header
+       that waits
+   * - reserved header and a config reset
+     - the flag is cleared by the reset and set after it
+   * - reserved header and a core or link reset before its flag is set
+     - the event is lost and the flag keeps its value
    * - START write while the core is decoding
      - acknowledged at once, no effect
    * - START write during a core or link reset, or in the first cycles after
