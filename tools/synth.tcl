@@ -30,7 +30,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # sources
-set json [open design.json]
+# SYNTH_DESIGN_FILE and SYNTH_SDC name a patched copy's design file and constraints
+set design_file [expr {[info exists ::env(SYNTH_DESIGN_FILE)] ? $::env(SYNTH_DESIGN_FILE) : "design.json"}]
+set json [open $design_file]
 set design [read $json]
 close $json
 regexp {"top"\s*:\s*"([^"]+)"} $design -> top
@@ -43,7 +45,8 @@ if {$window_bits ne ""} {
 }
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/vdcm_edec_func.sdc
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/vdcm_edec_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # synthesis aims 5% past the late derate of the layout, because wires and
 # repair after placement take a share of the period that the estimate misses

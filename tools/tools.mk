@@ -14,8 +14,12 @@ SLOW_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 SLOW_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis
+# a patched copy of the sources is synthesized with SYNTH_DESIGN_FILE and SYNTH_SDC set
+SYNTH_DESIGN_FILE ?= design.json
+SYNTH_SDC ?= constraints/vdcm_edec_func.sdc
+export SYNTH_DESIGN_FILE SYNTH_SDC
 $(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(SYNTH_INPUTS) tools/synth.tcl
-$(SYNTH_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(GATESYN) --version | head -1) window=$(WINDOW_BITS) kit=$(KIT_REF)
+$(SYNTH_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(GATESYN) --version | head -1) window=$(WINDOW_BITS) kit=$(KIT_REF) design=$(SYNTH_DESIGN_FILE) sdc=$(SYNTH_SDC)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $@
