@@ -33,6 +33,7 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include eco/stream_error/eco.mk
 -include proto/model.mk
 
 synth: $(SYNTH_NETLIST)

@@ -1,0 +1,68 @@
+# release 1.1: STATUS.STREAM_ERROR and REVISION, an ECO on the release 1.0 layout
+# the frozen sources are copied and patched in a folder of their own, so that
+# release 1.0 still builds from rtl/, tb/ and constraints/ as they are
+ECO := stream_error
+ECO_DIR := eco/$(ECO)
+ECO_BUILD := build/eco/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard $(ECO_DIR)/*.patch)
+ECO_FROZEN := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.py constraints/*.sdc model/*.py)
+ECO_SOURCES := $(ECO_SRC)/design.json
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_BUILD)/sources.sha256: STAMP_INPUTS = $(ECO_FROZEN) $(ECO_PATCHES) $(ECO_DIR)/eco.mk
+$(ECO_BUILD)/sources.sha256: STAMP_TEXT = sources
+
+# patches apply in name order; each copy starts from the frozen files
+$(ECO_SOURCES): $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model constraints design.json $(ECO_SRC)/
+	for patch in $(sort $(ECO_PATCHES)); do \
+	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@echo "$(ECO): patched sources in $(ECO_SRC)"
+
+# synthesis of the patched RTL, the sign-off's files.synth
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_SYNTH_OPTIONS = SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_DESIGN_FILE=$(ECO_SRC)/design.json \
+    SYNTH_SDC=$(ECO_SRC)/constraints/$(DESIGN)_func.sdc \
+    SYNTH_INPUTS="$(ECO_SRC)/design.json $(sort $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/*.sdc))"
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SOURCES)
+	$(MAKE) --no-print-directory synth $(ECO_SYNTH_OPTIONS)
+
+# layout
+# the edits, repair, routing and fill run as one stage on the release 1.0
+# database; the GDS merge is the release flow's
+ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
+ECO_LAYOUT_DB := $(ECO_LAYOUT_DIR)/$(DESIGN).odb
+ECO_LAYOUT_DEF := $(ECO_LAYOUT_DIR)/$(DESIGN).def
+ECO_LAYOUT_GDS := $(ECO_LAYOUT_DIR)/$(DESIGN).gds
+ECO_FUNC_SDC := $(ECO_SRC)/constraints/$(DESIGN)_func.sdc
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_GDS)
+
+$(ECO_LAYOUT_DIR)/inputs.sha256: $(FINAL_GDS) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FINAL_DIR)/$(DESIGN).odb $(ECO_DIR)/eco.tcl $(FLOW_SETUP) flow/backend.tcl flow/trunk_access.tcl \
+	    $(PNR_HOOKS) $(ECO_SRC)/constraints/*.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_LAYOUT_DB): $(ECO_LAYOUT_DIR)/inputs.sha256
+	@rm -f $@ $(ECO_LAYOUT_DEF) $(ECO_LAYOUT_GDS)
+	STAGE_INPUT=$(FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(ECO_LAYOUT_DIR) DESIGN_SDC=$(ECO_FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -exit $(ECO_DIR)/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	cat $(ECO_LAYOUT_DIR)/eco_report.txt
+
+$(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DB) flow/gds.py
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd input_def=$(ECO_LAYOUT_DEF) -rd output_gds=$@ > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
+	    || (tail -5 $(ECO_LAYOUT_DIR)/gds.log; exit 1)
+	grep '^gds:' $(ECO_LAYOUT_DIR)/gds.log
