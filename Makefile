@@ -59,11 +59,14 @@ flow-check: $(PLACE_DB)
 	grep -E 'findings|macros:|supply faults|FLOW CHECK' $(FLOW_CHECK_DIR)/check.log
 
 # continuous integration
-# the function checks with mutants and coverage, the flow through placement
+# the function checks with mutants and coverage, of release 1.0 and of the
+# patched sources of release 1.1, the flow through placement
 # with its checks, equivalence of the placed netlist, the early sign-off run on
 # the placed DEF, and the four-state, lane and scan shift checks
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) eco-sources
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
 	$(MAKE) place flow-check checks-placed
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out build/signoff/early_place

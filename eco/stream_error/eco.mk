@@ -66,3 +66,50 @@ $(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DB) flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd input_def=$(ECO_LAYOUT_DEF) -rd output_gds=$@ > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
 	    || (tail -5 $(ECO_LAYOUT_DIR)/gds.log; exit 1)
 	grep '^gds:' $(ECO_LAYOUT_DIR)/gds.log
+
+# netlist of the ECO layout
+ECO_NETLIST := $(ECO_LAYOUT_DIR)/$(DESIGN)_final.v
+.PHONY: eco-netlist
+eco-netlist: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_LAYOUT_GDS)
+	STAGE_INPUT=$(ECO_LAYOUT_DB) STAGE_OUTPUT=$(ECO_LAYOUT_DIR) NETLIST_OUT=$@ \
+	    $(PNR) -exit flow/write_netlist.tcl > $(ECO_LAYOUT_DIR)/write_netlist.log 2>&1
+
+# the project's own checks on the ECO
+# equivalence of the ECO netlist with the patched RTL, scan shift through
+# every chain at the new lengths, the four-state check on the patched RTL,
+# and the routed layout's rules, floorplan, skew and insertion delay
+ECO_EQCHECK_DIR ?= $(shell readlink -f build)/eco/$(ECO)/eqcheck
+ECO_SCAN_SHIFT_DIR ?= $(ECO_BUILD)/scan_shift
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+.PHONY: eco-eqcheck eco-scan-shift eco-xcheck eco-checks-routed eco-checks
+# these take the built netlist and layout as they stand, so that a planted
+# fault is checked without a rebuild; eco-checks builds them first
+eco-eqcheck:
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_NETLIST) EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
+	    EQCHECK_DIR=$(ECO_EQCHECK_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_NETLIST) SCAN_SHIFT_DIR=$(ECO_SCAN_SHIFT_DIR)
+
+eco-xcheck:
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_BUILD)/xcheck
+
+eco-checks-routed:
+	status=0; \
+	$(PYTHON_EXE) checks/padding.py $(ECO_LAYOUT_DEF) || status=1; \
+	$(PYTHON_EXE) checks/reserved_tracks.py $(ECO_LAYOUT_DEF) || status=1; \
+	$(PYTHON_EXE) checks/clock_trunks.py $(ECO_LAYOUT_DEF) || status=1; \
+	$(PYTHON_EXE) checks/floorplan.py --floorplan $(FLOW_BUILD)/floorplan/floorplan.def $(ECO_LAYOUT_DEF) || status=1; \
+	SKEW_DB=$(ECO_LAYOUT_DB) SKEW_SDC=$(ECO_FUNC_SDC) $(PNR) -exit checks/clock_skew.tcl > $(ECO_LAYOUT_DIR)/clock_skew.log 2>&1 \
+	    || status=1; \
+	grep '^clock_skew\|^  ' $(ECO_LAYOUT_DIR)/clock_skew.log; \
+	exit $$status
+
+eco-checks: eco-synth eco-netlist
+	status=0; \
+	$(MAKE) --no-print-directory eco-checks-routed || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-eqcheck || status=1; \
+	exit $$status

@@ -70,7 +70,7 @@ proc sink_count {net} {
 }
 
 # copies of a signal
-# a signal reaches its loads through a tree of buffers; a new load takes the
+# a signal reaches its loads through a tree of buffers and delay cells; a new load takes the
 # copy nearest its place among those with room under the fanout limit of 8
 set fanout_limit 8
 proc signal_copies {net} {
@@ -81,7 +81,7 @@ proc signal_copies {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 continue
             }
             set next [[$inst findITerm X] getNet]
@@ -118,8 +118,21 @@ proc nearest_copy {net point} {
         }
     }
     if {$best eq ""} {
-        set best $net
-        set best_distance [net_distance $net $point]
+        # every copy is full; the nearest one that is not a port's own net
+        # takes the load, and repair splits it
+        foreach copy [signal_copies $net] {
+            if {[llength [$copy getBTerms]]} {
+                continue
+            }
+            set distance [net_distance $copy $point]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "signal [$net getName] has no copy that a new cell can load"
     }
     note [format "  %-40s from %-36s at %7.1f um" [$best getName] [$net getName] \
         [expr {$best_distance / double([$::block getDbUnitsPerMicron])}]]
@@ -207,7 +220,7 @@ proc signal_root {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
             return $net
         }
         set net [pin_net $driver A]
