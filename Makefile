@@ -73,9 +73,11 @@ ci:
 	$(MAKE) xcheck lane-test scan-shift
 
 # sign-off
-# rebuilds the layout from the committed files to GDS, renews the IR-drop feed
-# points from the final DEF, runs the checks of the routed layout, the whole
-# sign-off run, and the project's own scripts on the final netlist
+# rebuilds release 1.0 from the committed files to GDS and release 1.1 by its
+# ECO on that database, renews the IR-drop feed points from the final DEF,
+# writes both releases' views, and runs the checks of each routed layout, both
+# sign-off configurations side by side, and the project's own scripts on each
+# final netlist
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
 .PHONY: signoff power-sources final-netlist
 
@@ -91,10 +93,18 @@ final-netlist: $(FINAL_GDS)
 # which is renewed in a run of its own: SIGNOFF_OPTIONS=--record, or --record
 # with --only on the checks whose figures are recorded
 SIGNOFF_OPTIONS ?= --release
-signoff: power-sources final-netlist eco views
+signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views
+	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) > build/signoff/$(DESIGN).log 2>&1 & \
+	release=$$!; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j 6 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_eco1 > build/signoff/$(DESIGN)_eco1.log 2>&1 & \
+	eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	tail -1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	exit $$status
@@ -106,6 +116,7 @@ signoff: power-sources final-netlist eco views
 # the sign-off command; the pin order by edge; the report of the three
 # manufacturability checks
 VIEWS_DIR := $(BUILD)/views
+VIEW_SDC_DIR := constraints
 .PHONY: views
 views: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -116,7 +127,7 @@ views: $(FINAL_GDS)
 	        || { tail -5 $(VIEWS_DIR)/parasitics_$$corner.log; exit 1; }; \
 	    for mode in func shift; do \
 	        VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
-	        VIEW_MODE_SDC=constraints/$(DESIGN)_$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc \
+	        VIEW_MODE_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc \
 	        $(OPENROAD) -threads 4 -exit flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
 	            || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
 	    done; \

@@ -404,7 +404,10 @@ every crossing that touches it, and no port accepts a transfer while the logic
 behind it is in reset. The one exception is the BUSY level of the core: its
 synchronizer in the config domain is cleared by the core and link resets only,
 so that after a config reset the register file still sees a decoding core as
-busy. Each reset alone has this effect:
+busy. In release 1.1 the stream error request is the second: a config reset
+clears the register file's side of that handshake but not the core's request,
+so that an event raised before the config reset is delivered after it. Each
+reset alone has this effect:
 
 .. list-table::
    :header-rows: 1
@@ -418,19 +421,23 @@ busy. Each reset alone has this effect:
        and link_ready low, until the core has taken a start command. A start
        write that is still waiting for its acknowledge has its request
        withdrawn, and raised again after the reset. The status flag
-       LINK_RESET is set.
+       LINK_RESET is set. In release 1.1 a stream error event not yet
+       delivered is lost, and STREAM_ERROR keeps its value.
    * - rst_core_n
      - decoder, request queue, SRAM FIFO pointers and output are cleared,
        out_valid is low, and the link FIFO is emptied. After the reset the
        core stays idle, and link_ready low, until the core has taken a start
        command. A start write that is still waiting for its acknowledge has
        its request withdrawn, and raised again after the reset. Registers
-       keep their values.
+       keep their values. In release 1.1 a stream error event not yet
+       delivered is lost, and STREAM_ERROR keeps its value.
    * - rst_cfg_n
      - registers and the committed set return to their reset values and no
        cfg_ack is given during the reset. The core finishes the picture in
        progress with its own copy of the parameters and waits for a commit
-       before the next picture.
+       before the next picture. In release 1.1 STREAM_ERROR is cleared, and a
+       stream error event raised before or during the reset sets it after
+       the reset.
 
 A reset of the link or core domain alone loses mux words, and the link carries
 no slice or picture marker, so the decoder never resumes mid-stream. Software
@@ -663,3 +670,98 @@ At commit e7e45bf, before release 1.0, the BUSY synchronizer of the register
 file stopped being cleared by a config reset, so that a START write held over
 that reset while the core decodes is acknowledged (the Design review
 document, row DR-19). Synthesis then gave 31,422 cells, in the same outline.
+
+Release 1.1
+===========
+
+Release 1.0 decodes a block header with the reserved mode code 3 as transform
+mode and reports nothing, though only a corrupted stream or a parameter set
+that does not match the stream gives such a header. Release 1.1 reports it to
+firmware in STATUS.STREAM_ERROR and adds a REVISION register, with the output
+words unchanged. The interface gives the registers, the set time and the
+outcome of each reset.
+
+The request came after hand-off, so release 1.1 is a functional ECO on the
+routed database of release 1.0. The frozen design stays as it is: rtl/, tb/,
+constraints/, flow/ and the release 1.0 sign-off configuration are unchanged,
+and make still builds release 1.0 from them. The change is a set of patches in
+eco/stream_error/, which make applies to a copy of the sources, and a layout
+stage that edits the release 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+   * - RTL
+     - error_request in the core domain (a header step flop, err_req, the
+       pending flop and the acknowledge synchronizer); in reg_port the request
+       synchronizer, err_ack as its third flop, the STREAM_ERROR flag and the
+       REVISION read
+   * - constraints
+     - err_req and err_ack bounded by one core period like the other handshake
+       levels, with no hold check
+   * - layout
+     - 9 scan flops and 30 gates placed in free sites, one clock leaf buffer,
+       and the repair's buffers; no start cell moved or resized
+   * - sign-off
+     - its own configuration, with the release 1.0 layout as frozen start
+
+Detection
+---------
+
+group_index leaves 0 only at the advance that parses a block header, so the
+core marks the cycle after group 0 was taken with the header_step flop. In that
+cycle hdr_mode holds the header's mode code, and a code of 3 raises the event.
+The event costs one clk_core cycle against a decode of the mode field itself,
+and it reads only registers, so the ECO attaches it to register outputs that
+the layout names.
+
+Crossing and resets
+-------------------
+
+The event crosses to the config domain by a four-phase handshake built like
+the start and picture handshakes. The core holds err_req until its two-stage
+synchronized acknowledge is high. An event that arrives while a handshake is
+in flight sets the pending flop, which raises err_req again once the
+acknowledge has fallen, so events merge, as a sticky flag allows. In the
+config domain err_req passes a two-stage synchronizer and a third flop, err_ack.
+STREAM_ERROR is set from the second stage while err_ack is still low, so no
+logic reads a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+   * - rst_core_n or rst_link_n
+     - err_req, the pending flop and the core's acknowledge synchronizer with
+       the core, and the config side's request synchronizer and err_ack
+       asynchronously, so that no handshake restarts against a stale
+       acknowledge
+   * - rst_cfg_n
+     - STREAM_ERROR, the config side's request synchronizer and err_ack, and
+       the core's acknowledge synchronizer; err_req and the pending flop are
+       left alone, so that an event raised before the reset is delivered after
+       it
+
+The config side's flops leave the core reset with err_req low, because the
+core's reset synchronizer releases err_req at least two clk_core cycles later,
+so their release needs no synchronizer of its own.
+
+Placement and clocking
+----------------------
+
+The core side stands beside the header lane's mode register in the east
+region, and the config side beside the register file's read data in the south
+band, which holds the status read mux. err_req and err_ack therefore run about
+1.7 mm between them, and the header step logic takes group_index from the
+sequencer and the config reset's copy for the core from the start handshake's
+synchronizer, about 1.3 and 1.5 mm away. Repair buffers these nets.
+
+Every new flop is clocked from a leaf net that no clock gate drives, because
+the gated register clocks beside the read mux open only on parameter writes.
+The clk_cfg leaves there have room under the fanout limit of 8. Every clk_core
+leaf beside the header lane already drives 8 flops, so the core side gets a
+leaf buffer of its own, on a branch net of the same depth as the mode
+register's branch, and its flops see the clock when their neighbours do.

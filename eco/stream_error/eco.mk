@@ -113,3 +113,11 @@ eco-checks: eco-synth eco-netlist
 	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-eqcheck || status=1; \
 	exit $$status
+
+# hand-off views of release 1.1, from the ECO database
+# the release views' recipe runs on the ECO layout, which it takes as built
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+.PHONY: eco-views
+eco-views: $(ECO_LAYOUT_GDS)
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_GDS) views FINAL_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	    VIEW_SDC_DIR=$(ECO_SRC)/constraints READBACK_DIR=$(ECO_BUILD)/readback
