@@ -191,3 +191,11 @@ name = "eco_set_from_first_stage"
 build = "python3 tests/faults/eco_rewire.py build/eco/stream_error/layout/vdcm_edec.def u_regs.stream_error_set_gate B_N 'u_regs.u_sync_err_req.sync_q2$_DFF_PN0_' D"
 fails = "crossings"
 release = true
+
+[[fault]]
+name = "eco_read_bit_dropped"
+build = "python3 tests/faults/eco_read_bit_dropped.py build/eco/stream_error/layout/vdcm_edec_final.v"
+command = "make --no-print-directory eco-eqcheck"
+says = "NOT-EQUIVALENT"
+needs = ["build/eco/stream_error/layout/vdcm_edec_final.v", "build/eco/stream_error/synth/vdcm_edec.v"]
+release = true

@@ -86,11 +86,11 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # these take the built netlist and layout as they stand, so that a planted
 # fault is checked without a rebuild; eco-checks builds them first
 eco-eqcheck:
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_NETLIST) EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
+	$(MAKE) --no-print-directory -o $(ECO_NETLIST) eqcheck EQCHECK_NETLIST=$(ECO_NETLIST) EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
 	    EQCHECK_DIR=$(ECO_EQCHECK_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_NETLIST) SCAN_SHIFT_DIR=$(ECO_SCAN_SHIFT_DIR)
+	$(MAKE) --no-print-directory -o $(ECO_NETLIST) scan-shift SCAN_SHIFT_NETLIST=$(ECO_NETLIST) SCAN_SHIFT_DIR=$(ECO_SCAN_SHIFT_DIR)
 
 eco-xcheck:
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_BUILD)/xcheck
