@@ -121,3 +121,8 @@ ECO_VIEWS_DIR := $(ECO_BUILD)/views
 eco-views: $(ECO_LAYOUT_GDS)
 	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_GDS) views FINAL_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 	    VIEW_SDC_DIR=$(ECO_SRC)/constraints READBACK_DIR=$(ECO_BUILD)/readback
+
+# pictures of the new cells for the run record: each side zoomed, and the die
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON_EXE) $(ECO_DIR)/picture.py $(FINAL_DEF) $(ECO_LAYOUT_DEF) --out $(ECO_BUILD)/pictures --width 1000
