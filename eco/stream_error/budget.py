@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Cells of the patched synthesis that serve the stream error change."""
+"""Cells of the patched synthesis that serve the stream error change.
+
+The ECO can attach new logic only to registers and ports, whose names the
+layout keeps, so its budget counts the new registers' whole fan-in back to
+them, and the growth of the read data cone.
+"""
 
 import argparse
 import re
@@ -94,7 +99,8 @@ def main():
     driven = drivers(patched)
     read = readers(patched)
     inputs = [net for name in new_registers for pin, net in patched[name][1].items() if pin not in OUTPUTS and pin != "CLK"]
-    new_logic = exclusive(patched, read, cone(patched, driven, inputs), set(new_registers))
+    fan_in = cone(patched, driven, inputs)
+    new_logic = exclusive(patched, read, fan_in, set(new_registers))
 
     # read data: the growth of the read data's whole cone, since the address
     # decode is shared by every bit
@@ -110,8 +116,9 @@ def main():
     for name in new_registers:
         print(f"  {register_name(name)} ({patched[name][0]})")
     print(f"gates that serve only the new registers: {len(new_logic)}")
-    print(f"growth of the changed read data cones: {read_growth}")
-    print(f"synthesis share: {len(new_registers) + len(new_logic) + read_growth}")
+    print(f"gates of their whole fan-in back to registers and ports: {len(fan_in)}")
+    print(f"growth of the read data cone: {read_growth}")
+    print(f"synthesis share, shared fan-in rebuilt: {len(new_registers) + len(fan_in) + read_growth}")
     return 0
 
 

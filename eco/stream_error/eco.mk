@@ -126,3 +126,8 @@ eco-views: $(ECO_LAYOUT_GDS)
 .PHONY: eco-picture
 eco-picture:
 	$(PYTHON_EXE) $(ECO_DIR)/picture.py $(FINAL_DEF) $(ECO_LAYOUT_DEF) --out $(ECO_BUILD)/pictures --width 1000
+
+# the synthesis share of the ECO's cell budget (see the ECO's run record)
+.PHONY: eco-budget
+eco-budget:
+	python3 $(ECO_DIR)/budget.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
