@@ -10,8 +10,10 @@ interface, and the function in the vdcm_edec specification.
 Hand-off views
 ==============
 
-``make views`` writes every view into build/vdcm_edec/views from the final
-layout, and ``make signoff`` builds them with the rest.
+``make views`` writes every view of release 1.0 into build/vdcm_edec/views from
+the final layout, and ``make eco-views`` every view of release 1.1 into
+build/eco/stream_error/views from the ECO's layout. ``make signoff`` builds both
+with the rest. The files and their use are the same for both releases.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +263,52 @@ The shift mode runs every clock at 40 ns, so the link and output ports there
 keep their functional budgets against a longer period. In func nothing reads
 the scan ports, and they carry a nominal budget of 1 ns.
 
+Release 1.1
+===========
+
+Release 1.1 adds STATUS.STREAM_ERROR and the REVISION register at 0x001C, as
+the vdcm_edec interface gives them, by an ECO on the routed layout of release
+1.0. Firmware reads REVISION to tell the releases apart: release 1.1 reads
+0x00000101, and release 1.0 reads 0 there. Nothing else seen at the ports
+changes, and the output words are the same for every stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - ports, pins and pin order
+     - unchanged (the pin order files differ only in their first line, which
+       names the DEF)
+   * - outline and keep-out
+     - unchanged
+   * - LEF abstract
+     - unchanged, byte for byte
+   * - placement
+     - no cell of release 1.0 moved, removed or resized; filler cells were
+       removed and placed again
+   * - cells added
+     - 60: 9 scan flops, 30 gates, one clock leaf buffer and 20 repair
+       buffers
+   * - wiring
+     - 102 nets routed by the ECO, 42 of them nets of release 1.0 that gained
+       a pin; the router moved the wires of some neighbours too
+   * - clocks
+     - skew and insertion as in release 1.0 (clk_core 0.286 ns, 1.292 to
+       1.578 ns)
+   * - scan
+     - chain 3 has 632 flops (5 more) and chain 7 has 135 (4 more); every
+       chain keeps its ends
+   * - new crossing
+     - err_req from clk_core to clk_cfg and err_ack back, each into a two-flop
+       synchronizer, inside the block
+
+The new crossing is internal, so the top level's constraints do not change.
+The hand-off constraints of release 1.1 bound err_req and err_ack by one core
+period, like the other handshake levels. Timing at the boundary moved by at
+most 0.06 ns at any port group in the read-back of the views (port timing
+file), and the reset behaviour of the new flag is given in the interface.
+
 Clocks and resets
 =================
 
@@ -275,8 +323,8 @@ sent before its restart is taken.
 Test
 ====
 
-Every flip-flop of the block, 4,423 in all, is a scan flip-flop on one of
-eight chains, scan_in[i] to scan_out[i]. No chain crosses a clock domain, so
+Every flip-flop of the block, 4,423 in all (4,432 in release 1.1), is a scan
+flip-flop on one of eight chains, scan_in[i] to scan_out[i]. No chain crosses a clock domain, so
 none has a lockup latch.
 
 .. list-table::
