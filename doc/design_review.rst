@@ -258,3 +258,82 @@ commit e7e45bf.
        third clk_cfg edge after the reset and the command take effect once.
        Before the fix it failed with "no cfg_ack within 6 clk_cfg edges after
        rst_cfg_n rose"
+
+Release 1.1
+-----------
+
+The plan for release 1.1, the stream error flag as a functional ECO on the
+release 1.0 layout, had the same review: a reviewer who had no part in it read
+the requirements, the plan's release 1.1 section and the released interface,
+and worked cases through it. Five faults were shown, and the plan was fixed
+before the RTL patch and the ECO were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - ECO-1
+     - STREAM_ERROR set at the edge where the synchronized request rises needs
+       the first stage and not the second. If err_req rises just before an
+       edge, the first stage can be metastable at the next one while the
+       second resolves to 1; the set term is then 0, err_ack rises, the core
+       drops err_req, and the event is lost.
+     - high
+     - the flag is set from the second stage while a third flop, err_ack, is
+       still low, so no logic reads a first stage.
+     - the sign-off command's crossing check on the ECO netlist, which fails
+       on a planted layout whose set gate reads the first stage (fault
+       eco_set_from_first_stage); COVER_ECO1
+   * - ECO-2
+     - The plan's crossing text had every reset hold both sides, its status
+       table only the config side on rst_cfg_n, so a header 12 ns before
+       rst_cfg_n falls was delivered by one and lost by the other. With only
+       the core side cleared by a core reset, a header just after a short core
+       reset raised err_req while the config side still held the old request
+       high, so no rising edge was seen.
+     - high
+     - rst_core_n and rst_link_n clear err_req, the pending flop, the core's
+       acknowledge synchronizer and the config side's request synchronizer and
+       third flop; rst_cfg_n clears STREAM_ERROR, the config side and the
+       core's acknowledge synchronizer, not err_req or the pending flop.
+     - COVER_ECO2
+   * - ECO-3
+     - A corrupt stream has a reserved header in every block, so a handshake
+       is nearly always in flight, and a header that waits in the pending flop
+       is seen after a whole handshake and its own, about 180 clk_cfg cycles
+       at a 1 MHz clk_core. No fixed number of clk_cfg cycles bounds it.
+     - high
+     - the interface gives the set time as a formula in Tcore and Tcfg, for a
+       lone header (Tcore + 4 Tcfg at most) and for one that waits
+       (8 Tcore + 12 Tcfg at most).
+     - COVER_ECO3
+   * - ECO-4
+     - Beside the status read mux the working registers run on a gated clock
+       that opens only on parameter writes. Flops hung on that leaf never
+       sample err_req in a picture, while scan shift still passes because
+       scan_en opens the gate.
+     - high
+     - every new flop takes a leaf net that no clock gate drives. The ECO
+       script traces each new flop's clock back to its port through buffers
+       alone, stops on anything else, and reports the path.
+     - the ECO script's report of each new flop's clock driver, and gate
+       simulation of the ECO netlist by the sign-off command, which fails on a
+       planted layout with STREAM_ERROR's flop on the working registers'
+       gated leaf (fault eco_flop_on_gated_clock)
+   * - ECO-5
+     - The routed layout has filler cells in its empty sites. A padded scan
+       flop needs its width and two sites, so removing fillers would fail "no
+       start cell moved or removed", and the repair stage's legalization moves
+       unfixed neighbours.
+     - high
+     - the ECO removes the filler cells and fixes every other start cell
+       before it places and repairs, and fills the layout again after routing.
+     - the frozen check of the release 1.1 configuration with cells_moved and
+       cells_removed at 0. That check leaves filler cells out of its counts,
+       so the [frozen] table needs no except entry for them; one that matches
+       no change fails the check, as a trial run showed

@@ -460,6 +460,13 @@ that edge, so a read sampled at the edge that sets STREAM_ERROR still returns
      - 8 Tcore + 12 Tcfg
      - 88.7 to 549.6 ns
 
+The register file's side of the handshake leaves a config reset at the second
+edge of clk_cfg after rst_cfg_n rises, or at the third when rst_cfg_n rises
+within a recovery time of an edge, as the register port does. For a header
+parsed before that edge, during the reset or just after it, the flag is set at
+most 6 Tcfg after rst_cfg_n rises when that is later than the bound from its
+parse edge.
+
 The second row is reached when the header is parsed just after the request of
 an earlier header rose: the rest of that handshake takes at most 8 Tcore +
 8 Tcfg, and the new request then sets the flag within 4 Tcfg. The formulas hold
