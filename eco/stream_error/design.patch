@@ -1,5 +1,5 @@
---- a/design.json	2026-12-20 13:01:21.049330374 +0000
-+++ b/design.json	2026-12-20 13:03:41.934915856 +0000
+--- a/design.json
++++ b/design.json
 @@ -1,20 +1,21 @@
  {
    "top": "vdcm_edec",
@@ -36,15 +36,18 @@
    ],
    "inc": [],
    "clocks": [
-@@ -29,7 +30,7 @@
+@@ -29,9 +30,9 @@
    ],
    "bench": {
      "top": "vdcm_edec_tb",
 -    "files": ["tb/vdcm_edec_tb.sv"],
 +    "files": ["build/eco/stream_error/src/tb/vdcm_edec_tb.sv"],
      "inc": [],
-     "data": ["tests/cases"],
+-    "data": ["tests/cases"],
++    "data": ["tests/cases", "build/eco/stream_error/cases"],
      "seconds": 40,
+     "plusargs": ["+test=workload", "+test=stalls", "+test=dense", "+test=biggroups", "+test=skipped",
+                  "+test=headers", "+test=resets", "+test=registers", "+test=fill",
 @@ -41,7 +42,7 @@
    "model": "model/edec_model.py",
    "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],

@@ -1,6 +1,7 @@
 # release 1.1: STATUS.STREAM_ERROR and REVISION, an ECO on the release 1.0 layout
 # the frozen sources are copied and patched in a folder of their own, so that
-# release 1.0 still builds from rtl/, tb/ and constraints/ as they are
+# release 1.0 still builds from rtl/, tb/ and constraints/ as they are. the
+# patched stream generator writes the testbench's cases with reserved headers
 ECO := stream_error
 ECO_DIR := eco/$(ECO)
 ECO_BUILD := build/eco/$(ECO)
@@ -23,7 +24,9 @@ $(ECO_SOURCES): $(ECO_BUILD)/sources.sha256
 	for patch in $(sort $(ECO_PATCHES)); do \
 	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	@echo "$(ECO): patched sources in $(ECO_SRC)"
+	rm -rf $(ECO_BUILD)/cases
+	python3 $(ECO_SRC)/model/streamgen.py --errors --out $(ECO_BUILD)/cases
+	@echo "$(ECO): patched sources in $(ECO_SRC), the testbench's stream error cases in $(ECO_BUILD)/cases"
 
 # synthesis of the patched RTL, the sign-off's files.synth
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/error_request.sv b/rtl/error_request.sv
---- a/rtl/error_request.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/error_request.sv	2026-12-20 13:01:21.111850924 +0000
+--- a/rtl/error_request.sv
++++ b/rtl/error_request.sv
 @@ -0,0 +1,65 @@
 +module error_request (
 +  input  logic       clk,
@@ -68,8 +68,8 @@ diff -ruN a/rtl/error_request.sv b/rtl/error_request.sv
 +
 +endmodule
 diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
---- a/rtl/reg_port.sv	2026-12-20 13:01:21.048740524 +0000
-+++ b/rtl/reg_port.sv	2026-12-20 13:01:21.342707580 +0000
+--- a/rtl/reg_port.sv
++++ b/rtl/reg_port.sv
 @@ -20,7 +20,10 @@
  
    input  logic        busy,
@@ -152,8 +152,8 @@ diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
      endcase
    end
 diff -ruN a/rtl/vdcm_edec.sv b/rtl/vdcm_edec.sv
---- a/rtl/vdcm_edec.sv	2026-12-20 13:01:21.049253667 +0000
-+++ b/rtl/vdcm_edec.sv	2026-12-20 13:01:21.343100034 +0000
+--- a/rtl/vdcm_edec.sv
++++ b/rtl/vdcm_edec.sv
 @@ -405,6 +405,20 @@
      .out_ready     (out_ready)
    );
