@@ -16,3 +16,20 @@ vdcm_edec,setup_slack_ns,1.19231
 vdcm_edec,synth_cells,31414
 vdcm_edec,timed_endpoints,21392
 vdcm_edec,wire_length_um,2.52796e+06
+vdcm_edec_eco1,bench_cycles_per_block,4
+vdcm_edec_eco1,bench_dense_cycles_per_block,4
+vdcm_edec_eco1,bench_link_words_per_block,3.236
+vdcm_edec_eco1,bench_picture_cycles_per_block,4.234
+vdcm_edec_eco1,cell_area_um2,610315
+vdcm_edec_eco1,core_area_um2,3.36413e+06
+vdcm_edec_eco1,die_area_um2,3.44579e+06
+vdcm_edec_eco1,excepted_endpoints,532
+vdcm_edec_eco1,exceptions,27
+vdcm_edec_eco1,hold_slack_ns,0.120362
+vdcm_edec_eco1,max_delays_ns,8.695
+vdcm_edec_eco1,period_ns,8.695
+vdcm_edec_eco1,power_mw,35.3022
+vdcm_edec_eco1,setup_slack_ns,1.19231
+vdcm_edec_eco1,synth_cells,31658
+vdcm_edec_eco1,timed_endpoints,21437
+vdcm_edec_eco1,wire_length_um,2.5388e+06
