@@ -288,7 +288,10 @@ before the RTL patch and the ECO were written.
        still low, so no logic reads a first stage.
      - the sign-off command's crossing check on the ECO netlist, which fails
        on a planted layout whose set gate reads the first stage (fault
-       eco_set_from_first_stage); COVER_ECO1
+       eco_set_from_first_stage); and testbench run headers, in which lone
+       reserved headers meet clk_cfg at every phase over a whole clk_cfg
+       period (8 bins of 5 ns) and each set is held to its least time, which
+       a set from the first stage would break
    * - ECO-2
      - The plan's crossing text had every reset hold both sides, its status
        table only the config side on rst_cfg_n, so a header 12 ns before
@@ -301,7 +304,16 @@ before the RTL patch and the ECO were written.
        acknowledge synchronizer and the config side's request synchronizer and
        third flop; rst_cfg_n clears STREAM_ERROR, the config side and the
        core's acknowledge synchronizer, not err_req or the pending flop.
-     - COVER_ECO2
+     - testbench run resets: each reset alone meets a reserved header's
+       handshake before the first synchronizer stage takes the request, after
+       the first or second stage, after the set window and, for the config
+       reset, at the set edge and after the handshake; a STATUS read or write
+       is raised as the reset ends, and a new reserved header must set the
+       flag after it. An RTL copy whose config reset also clears err_req
+       fails with "STATUS read ... returned STREAM_ERROR 0, the interface
+       requires 1", and one whose core reset leaves the register file's
+       request synchronizer running fails with "returned STREAM_ERROR 1, the
+       interface requires 0"
    * - ECO-3
      - A corrupt stream has a reserved header in every block, so a handshake
        is nearly always in flight, and a header that waits in the pending flop
@@ -311,7 +323,11 @@ before the RTL patch and the ECO were written.
      - the interface gives the set time as a formula in Tcore and Tcfg, for a
        lone header (Tcore + 4 Tcfg at most) and for one that waits
        (8 Tcore + 12 Tcfg at most).
-     - COVER_ECO3
+     - testbench run headers: every set of a probed header held to the least
+       and most times of its row, for lone headers, for the second of a pair
+       parsed while the first's handshake is in flight, and for a slice with
+       a reserved header in every block, at the rated clocks and with clk_core
+       at 250 ns
    * - ECO-4
      - Beside the status read mux the working registers run on a gated clock
        that opens only on parameter writes. Flops hung on that leaf never
