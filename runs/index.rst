@@ -145,3 +145,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0 (full capacity)
      - 0
      - 609,246
+   * - `release 1.1 ECO on the release 1.0 layout <eco-stream-error-2026-12-20/record.rst>`__
+     - e1f24be
+     - ECO routed, sign-off checks of the layout: frozen placement kept, 60 cells added
+     - +1.192
+     - 0
+     - +0.120 (fast)
+     - n/a (incremental route)
+     - 0
+     - 610,315
