@@ -28,12 +28,11 @@
  
    logic clk_core;
    logic clk_link;
-@@ -153,6 +162,63 @@
+@@ -153,6 +162,64 @@
    real reset_least_cycles;
    real reset_most_cycles;
  
-+  // STREAM_ERROR model: reserved headers seen at the output, with the bounds of
-+  // their parse edges, and the resets, clears and STATUS reads that judge them
++  // stream error log
 +  real header_parse_least [$];
 +  real header_parse_most [$];
 +  real header_core [$];
@@ -54,6 +53,8 @@
 +  int read_role [$];
 +  int read_expect [$];
 +  int read_verdict [$];
++  string read_part [$];
++  string part;
 +  real clock_changes [$];
 +  real core_period_most;
 +  real cfg_period_most;
@@ -61,12 +62,12 @@
 +  int role_tag;
 +  int expect_tag;
 +
-+  // set edge windows, built at the end of the run
++  // set windows
 +  real window_least [$];
 +  real window_most [$];
 +  bit window_certain [$];
 +
-+  // probes of single headers, pairs and the corrupt slice
++  // probes
 +  int probe_kind [$];
 +  int probe_group [$];
 +  int probe_word [$];
@@ -92,7 +93,7 @@
    // idle watch after a short reset that follows an acknowledged START
    bit idle_watch;
    realtime idle_broken_time;
-@@ -228,10 +294,29 @@
+@@ -228,10 +295,29 @@
      idle_watch = 1'b0;
      idle_broken_time = 0;
      idle_broken_signal = "";
@@ -122,11 +123,11 @@
      end
    end
  
-@@ -408,6 +493,83 @@
+@@ -408,6 +494,82 @@
    always @(negedge rst_cfg_n or posedge rst_cfg_n)
      cfg_reset_edge = cfg_edge;
  
-+  // reset log for the STREAM_ERROR model; a link reset also resets the core
++  // reset log
 +  always @(negedge rst_core_n or negedge rst_link_n) begin
 +    output_waited = 1'b0;
 +    if (core_reset_open < 0) begin
@@ -158,10 +159,9 @@
 +        break;
 +      end
 +
-+  // output register loads. A word is loaded at the last rising edge when the
-+  // word before it was taken or none was shown, and a group 0 word that is
-+  // loaded with no word ever held back since the reset was parsed exactly two
-+  // edges before, otherwise at most two.
++  // output register loads
++  // A group 0 word is parsed two edges before it is loaded, or earlier once a
++  // word has been held back since the last core or link reset.
 +  always @(posedge clk_core) begin
 +    core_edge_times[2] = core_edge_times[1];
 +    core_edge_times[1] = core_edge_times[0];
@@ -206,13 +206,12 @@
    // The core's part of the START round trip is 2 to 3 clk_core cycles, and
    // every clk_cfg edge inside it delays cfg_ack by one edge.
    function automatic int start_ack_least();
-@@ -515,13 +677,14 @@
+@@ -515,13 +677,13 @@
      cfg_reset_edge_sampled <= cfg_reset_edge;
    end
  
 -  // register access, driven between edges
-+  // register access, driven between edges and sampled at the first clk_cfg
-+  // edge later than sample_after
++  // register access, driven between edges, sampled after sample_after
    task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
 -                            output logic [31:0] read_data, input int hold = 0);
 +                            output logic [31:0] read_data, input int hold = 0, input real sample_after = 0.0);
@@ -224,7 +223,7 @@
        @(negedge clk_cfg);
      cfg_req = 1'b1;
      cfg_write = write;
-@@ -539,6 +702,8 @@
+@@ -539,6 +701,8 @@
      cfg_last_wait = waited - 1;
      cfg_ack_time = $realtime - cfg_period / 2.0;
      read_data = cfg_rdata;
@@ -233,7 +232,7 @@
  
      // a slow requester keeps cfg_req up after the acknowledge
      repeat (hold) begin
-@@ -556,23 +721,576 @@
+@@ -556,23 +720,562 @@
      cfg_access(1'b1, address, data, unused);
    endtask
  
@@ -271,6 +270,7 @@
 +      read_probe.push_back(probe_tag);
 +      read_role.push_back(role_tag);
 +      read_expect.push_back(expect_tag);
++      read_part.push_back(part);
 +    end
 +  endfunction
 +
@@ -311,14 +311,12 @@
      cfg_access(1'b0, address, $urandom, value);
    endtask
  
-+
 +  // STREAM_ERROR model
-+  // Every reserved header sets the flag at one clk_cfg edge inside a window
-+  // after its parse edge, certain or only possible once resets have cut into
-+  // it. A STATUS read returns 1 exactly when a set edge falls from the last
-+  // clear edge, which a set at that edge overrides, to the edge before the
-+  // read. It must be 1 when a certain window lies there, and 0 when no window
-+  // reaches there.
++  // Each reserved header sets the flag at one clk_cfg edge of a window after
++  // its parse edge, a certain window or, once a reset cuts into it, a possible
++  // one. A read returns 1 when a set edge lies from the last clear, which a set
++  // at the same edge overrides, to the edge before the read, so it must be 1
++  // when a certain window lies there and 0 when no window reaches there.
 +  function automatic real later(input real first, input real second);
 +    return (first > second) ? first : second;
 +  endfunction
@@ -483,7 +481,7 @@
 +    end
 +  endfunction
 +
-+  // verdict of each STATUS read: 1 or 0 when the interface fixes the flag, -1 when it leaves it open
++  // read verdicts: 1 or 0, or -1 where the interface leaves the flag open
 +  task automatic judge_reads(output int set_count, output int clear_count, output int open_count);
 +    set_count = 0;
 +    clear_count = 0;
@@ -533,21 +531,12 @@
 +
 +      if (must_set && must_clear)
 +        fail($sformatf("STATUS read at %t: the STREAM_ERROR model finds a certain set window with no edge in it", sampled));
-+      else if (verdict >= 0 && read_flag[read] != verdict[0]) begin
-+        fail($sformatf("STATUS read at %t returned STREAM_ERROR %0d, the interface requires %0d (last clear at %t)",
-+                       sampled, read_flag[read], verdict, clear_at));
-+        foreach (window_least[window]) if (window_most[window] > clear_at - 2000 && window_least[window] < sampled + 100) $display("DEBUG window %.3f %.3f %0d", window_least[window], window_most[window], window_certain[window]);
-+        foreach (header_parse_most[h]) if (header_parse_most[h] > clear_at - 2000 && header_parse_most[h] < sampled) $display("DEBUG header %.3f %.3f", header_parse_least[h], header_parse_most[h]);
-+        foreach (reset_start[h]) if (reset_end[h] > clear_at - 2000 && reset_start[h] < sampled) $display("DEBUG reset %.3f %.3f %0d", reset_start[h], reset_end[h], reset_config[h]);
-+      end
-+      if (read_expect[read] >= 0 && verdict != read_expect[read]) begin
-+        fail($sformatf("STATUS read at %t: the test needs STREAM_ERROR fixed at %0d, the interface gives %s",
-+                       sampled, read_expect[read], verdict < 0 ? "either value" : $sformatf("%0d", verdict)));
-+        $display("DEBUG clear_at %.3f clear_before %.3f previous %.3f", clear_at, clear_before, previous);
-+        foreach (window_least[window]) if (window_most[window] > clear_at - 2000 && window_least[window] < sampled + 100) $display("DEBUG window %.3f %.3f %0d", window_least[window], window_most[window], window_certain[window]);
-+        foreach (header_parse_most[h]) if (header_parse_most[h] > clear_at - 2000 && header_parse_most[h] < sampled) $display("DEBUG header %.3f %.3f", header_parse_least[h], header_parse_most[h]);
-+        foreach (reset_start[h]) if (reset_end[h] > clear_at - 2000 && reset_start[h] < sampled) $display("DEBUG reset %.3f %.3f %0d", reset_start[h], reset_end[h], reset_config[h]);
-+      end
++      else if (verdict >= 0 && read_flag[read] != verdict[0])
++        fail($sformatf("%s: STATUS read at %t returned STREAM_ERROR %0d, the interface requires %0d (last clear at %t)",
++                       read_part[read], sampled, read_flag[read], verdict, clear_at));
++      if (read_expect[read] >= 0 && verdict != read_expect[read])
++        fail($sformatf("%s: STATUS read at %t needs STREAM_ERROR fixed at %0d, the interface gives %s",
++                       read_part[read], sampled, read_expect[read], verdict < 0 ? "either value" : $sformatf("%0d", verdict)));
 +    end
 +  endtask
 +
@@ -557,7 +546,6 @@
 +        return index;
 +    return -1;
 +  endfunction
-+
 +
 +  // set times of the probed headers against the bounds of the interface. A
 +  // bound counts as held where the read that shows it is the tightest one: the
@@ -620,7 +608,7 @@
 +      key = (probe_kind[probe] == 2) ? 6 : 2 * probe_group[probe] + probe_kind[probe];
 +
 +      if (probe_kind[probe] == 2) begin
-+        // flag back after a clear, held to the waiting bound of the first header parsed after it
++        // flag set again after a clear
 +        real clear_at;
 +        real clear_before;
 +
@@ -646,7 +634,6 @@
 +            if (read_previous[read] <= upper && read_verdict[read] != 0) begin
 +              upper_held[key]++;
 +              most[key] = later(most[key], read_previous[read] - parse);
-+              least[key] = earlier(least[key], read_previous[read] - parse);
 +              back_least = earlier(back_least, read_edge[read] - clear_at);
 +              back_most = later(back_most, read_edge[read] - clear_at);
 +            end
@@ -665,8 +652,6 @@
 +      if (probe_kind[probe] == 0) begin
 +        lower = parse + core + 2.0 * cfg;
 +        upper = parse + core + 4.0 * cfg;
-+        $display("DEBUG probe %0d actual parse %.3f lower %.3f upper %.3f", probe, parse, lower, upper);
-+        foreach (read_edge[read]) if (read_probe[read] == probe) $display("DEBUG   read %.3f prev %.3f flag %0d verdict %0d role %0d", read_edge[read], read_previous[read], read_flag[read], read_verdict[read], read_role[read]);
 +        bound_low[key] = core + 2.0 * cfg;
 +        bound_high[key] = core + 4.0 * cfg;
 +        probes[key]++;
@@ -700,7 +685,7 @@
 +          if (read_role[read] == 0) begin
 +            if (probe_pattern[probe] == 1 && (read_verdict[read] != 0 || read_flag[read]))
 +              all_clear = 1'b0;
-+            // the second read after the clear: set unless the clear came after the set edge
++            // second read after the clear
 +            if (probe_pattern[probe] >= 2 && seen) begin
 +              clears[probe_pattern[probe] - 2]++;
 +              if (read_flag[read])
@@ -814,7 +799,7 @@
      for (int index = 0; index < PARAM_DEPTH; index++)
        params[index] = 32'h0;
      $readmemh({directory, "params.hex"}, params);
-@@ -633,6 +1351,7 @@
+@@ -633,6 +1336,7 @@
  
    task automatic output_restart();
      @(negedge clk_core);
@@ -822,13 +807,11 @@
      out_index = 0;
      out_check = 1'b1;
      out_quiet = 1'b0;
-@@ -769,6 +1488,392 @@
+@@ -769,6 +1473,394 @@
      $display("%s: words %0d to %0d, %0d stall cycles", label, first, last, gaps);
    endtask
  
-+
-+  // reserved headers of the loaded case: group 0 words with mode code 3, and
-+  // the first of eight in consecutive blocks
++  // reserved headers of the loaded case, and the first of eight in a row
 +  function automatic void find_targets();
 +    int run;
 +
@@ -855,10 +838,13 @@
 +    return probe_kind.size() - 1;
 +  endfunction
 +
-+  // returns the edge that loaded the word into the output register, 0 if it never came
++  // edge that loaded the word into the output register, 0 if it never came
 +  task automatic wait_loaded(input int word, output real load_time);
 +    int waited;
 +
++    load_time = 0.0;
++    if (word < 0 || word >= OUT_DEPTH)
++      return;
 +    waited = 0;
 +    while (word_load_restart[word] != restarts && waited < STALL_LIMIT) begin
 +      @(word_loaded or posedge clk_core);
@@ -880,7 +866,7 @@
 +      parse = 0.0;
 +  endtask
 +
-+  // a header left unprobed: the flag is cleared once its waiting bound has passed
++  // clear after a header left unprobed
 +  task automatic settle_after(input int word);
 +    real load_time;
 +    bit flag;
@@ -908,7 +894,6 @@
 +    end
 +    lower = parse + core_period + 2.0 * cfg_period;
 +    probe = new_probe(0, group, word, -1, pattern);
-+    $display("DEBUG probe %0d word %0d parse %.3f lower %.3f now %.3f edge %.3f", probe, word, parse, lower, $realtime, edge_time);
 +
 +    case (pattern)
 +      0: begin
@@ -961,7 +946,7 @@
 +    status_read_after(0.0, -1, 0, flag);
 +  endtask
 +
-+  // a reserved header in every block: clears and reads until some time after the last one
++  // corrupt slice, cleared and read to some time after its last header
 +  task automatic probe_corrupt(input int first, input int last);
 +    real load_time;
 +    int probe;
@@ -1017,6 +1002,7 @@
 +    status_clear_after(0.0, -1);
 +
 +    group = slow ? 1 : 0;
++    part = slow ? "stream error case at the slow clk_core" : "stream error case";
 +    claims[2 * group] = 1'b1;
 +    claims[2 * group + 1] = 1'b1;
 +    index = 0;
@@ -1037,18 +1023,20 @@
 +    if (slow) begin
 +      pulse_core_reset();
 +      set_core_period(rated);
++      part = test_name;
 +      return;
 +    end
 +    claims[6] = 1'b1;
 +    claim_sweep = 1'b1;
 +    claim_clears = 1'b1;
++    part = "corrupt slice";
 +    probe_corrupt(corrupt_first, targets[targets.size() - 1]);
 +    wait_words(out_count);
 +    expect_quiet(300);
++    part = test_name;
 +  endtask
 +
-+
-+  // first single reserved header whose prediction is still ahead
++  // next single reserved header still to come
 +  function automatic int next_single();
 +    foreach (targets[index])
 +      if (word_load_restart[targets[index] - 2] != restarts
@@ -1058,8 +1046,7 @@
 +    return -1;
 +  endfunction
 +
-+  // STATUS access raised as soon as a reset has ended; returns the clk_cfg
-+  // edges up to its acknowledge
++  // STATUS access raised as a reset ends, with the clk_cfg edges to its acknowledge
 +  task automatic status_access_now(input bit write, output int edges, output logic [31:0] value);
 +    if (edge_time + cfg_period - $realtime < 1.0)
 +      #(edge_time + cfg_period - $realtime + 1.0);
@@ -1094,13 +1081,14 @@
 +    real request;
 +    real first_edge;
 +    real moment;
-+    string label;
 +    string seen;
++    string access;
 +    int word;
 +    int edges;
 +    int header;
 +    bit flag;
 +
++    part = $sformatf("%s round, phase %0d", names[kind], phase);
 +    pulse_core_reset();
 +    link_stall = 0;
 +    out_stall = 0;
@@ -1153,15 +1141,13 @@
 +    // access in the first clk_cfg cycle after the reset
 +    status_access_now(write_first, edges, value);
 +    if (edges != ((kind == 2) ? CFG_RESET_EDGES : 1))
-+      fail($sformatf("STATUS %s raised as %s ended acknowledged at clk_cfg edge %0d", write_first ? "write" : "read",
-+                     names[kind], edges));
++      fail($sformatf("STATUS access raised as %s ended acknowledged at clk_cfg edge %0d", names[kind], edges));
 +    expected = (kind == 2) ? BUSY : (kind == 1) ? COMMITTED | LINK_RESET : COMMITTED;
 +    if (!write_first && (value & (COMMITTED | BUSY | LINK_RESET)) !== expected)
 +      fail($sformatf("STATUS %08h read as %s ended, %08h expected under mask %08h", value, names[kind], expected,
 +                     COMMITTED | BUSY | LINK_RESET));
 +
-+    // the event delivered or lost, read before the next reserved header
-+    // can set the flag
++    // event delivered or lost, read before the next header can set the flag
 +    status_read_after(0.0, -1, 0, flag);
 +    if (kind < 2)
 +      expect_tag = (phase < 3 || write_first) ? 0 : 1;
@@ -1176,9 +1162,9 @@
 +      seen = "parse edge as predicted";
 +    else
 +      seen = $sformatf("parse edge %.1f ns off the prediction", header_parse_most[header] - parse);
++    access = write_first ? "write" : "read";
 +    $display("%s %.1f ns after the request of the reserved header at word %0d (%s, STATUS %s first): STREAM_ERROR %0d after it",
-+             names[kind], moment - request, word, seen, write_first ? "write" : "read", flag);
-+    $display("DEBUG round at %.3f request %.3f first_edge %.3f", moment, request, first_edge);
++             names[kind], moment - request, word, seen, access, flag);
 +    if (kind == 1)
 +      cfg_write_register(ADDR_STATUS, LINK_RESET | STREAM_ERROR);
 +    else
@@ -1210,12 +1196,13 @@
 +    foreach (kinds[index])
 +      stream_error_across_reset(kinds[index], phases[index], writes[index]);
 +    pulse_core_reset();
++    part = test_name;
 +  endtask
 +
    // runs
    task automatic test_workload();
      real figure;
-@@ -784,6 +1889,9 @@
+@@ -784,6 +1876,9 @@
          fail($sformatf("%.3f core cycles per block in the steady state, at most 4.0 allowed", figure));
      end
      expect_quiet(200);
@@ -1225,7 +1212,7 @@
    endtask
  
    task automatic test_stalls();
-@@ -856,6 +1964,10 @@
+@@ -856,6 +1951,10 @@
      power_on(1'b0);
      run_case("headers", 25, 25);
      expect_quiet(200);
@@ -1236,7 +1223,7 @@
    endtask
  
    task automatic test_resets();
-@@ -1010,6 +2122,8 @@
+@@ -1010,6 +2109,8 @@
        held_commit_across_config_reset(commit_offsets[index], waiting);
      if (waiting == 0)
        fail("no config reset came while a COMMIT write was held");
@@ -1245,7 +1232,7 @@
    endtask
  
    task automatic test_registers();
-@@ -1025,12 +2139,16 @@
+@@ -1025,12 +2126,16 @@
      cfg_read_check(ADDR_FILL_TARGET, 32'h10);
      cfg_read_check(ADDR_COMMIT, 32'h0);
      cfg_read_check(ADDR_START, 32'h0);
@@ -1263,7 +1250,7 @@
      cfg_access(1'b1, ADDR_SLICE_BLOCKS, 32'h0000_0042, value, 2);
      cfg_read_check(ADDR_SLICE_BLOCKS, 32'h0000_0042);
  
-@@ -1047,6 +2165,11 @@
+@@ -1047,6 +2152,11 @@
      // read-only and write-only registers
      cfg_write_register(ADDR_ID, 32'h0);
      cfg_read_check(ADDR_ID, BLOCK_ID);
@@ -1275,7 +1262,7 @@
      cfg_write_register(ADDR_STATUS, 32'hFFFF_FFFF);
      cfg_read_check(ADDR_STATUS, 32'h0);
  
-@@ -1054,12 +2177,13 @@
+@@ -1054,12 +2164,13 @@
      cfg_write_register(ADDR_SLICE_BLOCKS, 32'h0000_1234);
      cfg_write_register(ADDR_PICTURE_SLICES, 32'h0000_00A5);
      cfg_write_register(ADDR_FILL_TARGET, 32'h0000_0155);
@@ -1290,7 +1277,7 @@
      cfg_read_check(ADDR_SLICE_BLOCKS, 32'h0000_1234);
      cfg_read_check(ADDR_PICTURE_SLICES, 32'h0000_00A5);
      cfg_read_check(ADDR_FILL_TARGET, 32'h0000_0155);
-@@ -1125,12 +2249,42 @@
+@@ -1125,12 +2236,43 @@
      // wait for the previous acknowledge to fall before it asks again, whatever the
      // clock ratio, or the register file never sees a new request.
      cfg_period = SLOW_CFG_PERIOD;
@@ -1305,6 +1292,7 @@
 +
 +    // STREAM_ERROR and LINK_RESET cleared together and alone; a link reset
 +    // keeps STREAM_ERROR
++    part = "STATUS clears";
 +    status_check(COMMITTED | BUSY, 32'hFFFF_FFFF, 1'b1);
 +    pulse_link_reset();
 +    status_check(COMMITTED | LINK_RESET, 32'hFFFF_FFFF, 1'b1);
@@ -1333,7 +1321,15 @@
    endtask
  
    // Each picture boundary gets a COMMIT of the same set P at a swept offset from
-@@ -1851,6 +3005,7 @@
+@@ -1826,6 +2968,7 @@
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+     $display("test %s, clk_core period %.3f ns", test_name, core_period);
++    part = test_name;
+ 
+     case (test_name)
+       "workload": test_workload();
+@@ -1851,6 +2994,7 @@
                 reset_acks, reset_least, reset_most, reset_least_cycles, reset_most_cycles);
      if (request_acks + reset_acks == 0)
        fail("no START acknowledge was held to its bounds");
