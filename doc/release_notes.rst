@@ -1,6 +1,140 @@
 =========================
-vdcm_edec release 1.0
+vdcm_edec releases
 =========================
+
+Release 1.1
+===========
+
+Release 1.1 of vdcm_edec is commit c42ff9d. It is release 1.0 with a
+functional ECO that reports a block header with the reserved mode code 3 in
+STATUS.STREAM_ERROR and adds the REVISION register at 0x001C, which reads
+0x00000101. The output words do not change. ``make signoff`` in a fresh clone
+of c42ff9d rebuilt release 1.0 from its frozen sources, made the ECO on its
+routed database, wrote both releases' views, and ran the sign-off command's
+release run on both configurations. Both gave SIGNOFF PASS with nothing
+pending (runs/release-1.1). runs/signoff.csv holds release 1.1's figures from
+a ``--record`` run of its own on the same layout, which c42ff9d commits.
+
+What changed from release 1.0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - registers
+     - STATUS bit 5, STREAM_ERROR (read-only, write 1 to clear, reset 0);
+       REVISION at 0x001C (read-only, 0x00000101). The interface gives the
+       set time and each reset's effect.
+   * - RTL
+     - error_request (new) and reg_port and vdcm_edec changed, as the patch
+       eco/stream_error/rtl.patch on a copy of rtl/
+   * - constraints
+     - err_req and err_ack bounded like the other handshake levels
+       (eco/stream_error/constraints.patch)
+   * - layout
+     - 60 cells added (9 scan flops, 30 gates, a clock leaf buffer, 20 repair
+       buffers); no cell of release 1.0 moved, removed or resized; 102 nets
+       routed by the ECO
+   * - views
+     - from the ECO database into build/eco/stream_error/views (``make
+       eco-views``); pins, pin order, outline and LEF abstract as in release
+       1.0
+   * - scan
+     - chain 3 has 632 flops, chain 7 135; chain ends unchanged
+   * - sign-off
+     - signoff/vdcm_edec_eco1.toml, with the same locked limits, the release
+       1.0 layout as frozen start, goals on cells moved, removed and added,
+       and four planted faults of its own
+
+Release 1.1 figures
+-------------------
+
+All figures are from the release run (runs/release-1.1) unless the Source
+column names the project's own check that made them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - setup slack, func, slow / typical / fast
+     - +1.192 / +2.992 / +3.551 ns
+     - release run
+   * - hold slack, func, slow / typical / fast
+     - +0.476 / +0.253 / +0.120 ns
+     - release run
+   * - setup slack, shift, slow
+     - +6.484 ns (err_req into its synchronizer)
+     - release run
+   * - read-back of the views, worst gap to sign-off
+     - 0.065 ns (func, fast, setup), hold at the fast corner 0.102 ns
+     - make eco-views, vdcm_edec_readback.txt
+   * - clock skew, core / link / config
+     - 0.286 / 0.060 / 0.022 ns
+     - checks/clock_skew.tcl
+   * - static IR drop, VDD / VSS
+     - 0.31% / 0.33%
+     - release run
+   * - power, workload run
+     - 35.3 mW
+     - release run
+   * - clock trunk wires below Metal4, padding violations, shapes on
+       reserved Metal5 tracks
+     - 0, 0, 0
+     - make eco-checks
+   * - DRC markers, LVS
+     - 0, pass
+     - release run
+   * - cells added, moved, removed, resized
+     - 60 (budget 83), 0, 0, 0
+     - release run, frozen check and goals
+   * - nets with changed wires
+     - 126 (102 routed by the ECO)
+     - release run, frozen check
+   * - throughput, workload / dense / whole picture
+     - 4.000 / 4.000 / 4.234 cycles per block
+     - release run, testbench
+   * - cells after the patched synthesis
+     - 31,658 (28,851 without buffers and ties)
+     - release run
+   * - mutants caught, all / control
+     - 29 of 30 / 19 of 20
+     - release run
+   * - coverage, lines / branches
+     - 99.3% / 98.2%
+     - release run
+   * - planted faults
+     - 4 of 4 of release 1.1, 8 of 8 of release 1.0
+     - release run
+   * - scan shift, four-state check, equivalence of the ECO netlist
+     - pass, pass, EQUIVALENT
+     - make eco-checks in the fresh clone
+
+Release 1.1 weaknesses
+----------------------
+
+* The ECO rebuilds the address decode of 0x0018 and 0x001C instead of reaching
+  the register file's own, whose nets the layout does not name, so it has 30
+  gates where synthesis needs 13 of its own.
+* The header step logic takes group_index from the sequencer and the core's
+  copy of the config reset from the start handshake's synchronizer, 1.3 and
+  1.5 mm away, through repair buffers.
+* An RTL copy whose config reset leaves the core's acknowledge synchronizer
+  running passes the testbench. At the rated clocks the difference, two
+  clk_core cycles, ends while the register file is still in reset; with a
+  clk_core slower than about a third of clk_cfg it would delay the delivery of
+  a pending event past the interface's 6 Tcfg, and no test runs that case.
+* Zero-delay simulation sets the flag at the third clk_cfg edge only, so the
+  fourth-edge case that the interface allows is never exercised.
+* The frozen check leaves filler cells out of its counts, so the [frozen]
+  table has no filler exception, though the plan called for one.
+* Release 1.0's weaknesses below hold for release 1.1 too.
+
+Release 1.0
+===========
 
 Release 1.0 of vdcm_edec is commit cd8709a. Its layout is the one that the
 flow at 84be285 builds from the RTL of e7e45bf; the commits after 84be285 up
@@ -13,7 +147,7 @@ first by a ``--record`` run of its own on the same layout, which cd8709a
 commits, and the release run's record check passed against it (19 of 19).
 
 Views
-=====
+-----
 
 ``make views`` writes every view into build/vdcm_edec/views. The integration
 notes give each file and its use.
@@ -45,7 +179,7 @@ notes give each file and its use.
      - vdcm_edec_rules.txt
 
 Figures
-=======
+-------
 
 All figures are from the release run (runs/release-1.0) unless the Source
 column names the project's own check that made them.
@@ -110,7 +244,7 @@ column names the project's own check that made them.
      - make signoff in the fresh clone
 
 What was not checked
-====================
+--------------------
 
 * Metal density. The sign-off run's DRC deck leaves out the density rules, and
   the block is delivered without fill.
@@ -124,7 +258,7 @@ What was not checked
   in the block tests the SRAM arrays, whose BIST pins are tied off.
 
 Known weaknesses
-================
+----------------
 
 * Two mutants survive that no Verilator bench can see: a constant bit of an
   index that Verilator wraps to the same bits (ssm_demux.sv, line 222), and a

@@ -12,71 +12,92 @@ core clock.
 
 ![layout by unit](doc/layout_units.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit cd8709a. `make
-signoff` in a fresh clone of it rebuilt the routed layout that the flow at
-84be285 builds from the RTL of e7e45bf, and the sign-off command's release run
-gave SIGNOFF PASS in the func and shift modes at the slow, typical and fast
-corners, with nothing pending, the record check passing and the eight planted
-faults of the project's own checks caught. The three manufacturability checks
-read 0, and the project's own scripts passed
-([release run](runs/release-1.0/record.rst),
-[release notes](doc/release_notes.rst)).
+**Status: release 1.1, signed off.** Release 1.1 is commit c42ff9d, release
+1.0 with an ECO that adds STATUS.STREAM_ERROR and the REVISION register.
+`make signoff` in a fresh clone of it rebuilt release 1.0 from its frozen
+sources, made the ECO on that routed database, and ran the sign-off command's
+release run on both configurations: each gave SIGNOFF PASS in the func and
+shift modes at the slow, typical and fast corners, with nothing pending, the
+record check passing and every planted fault caught. The three
+manufacturability checks read 0 on both layouts, and the project's own
+scripts passed ([release 1.1 run](runs/release-1.1/record.rst),
+[ECO run](runs/eco-stream-error-2026-12-20/record.rst),
+[release notes](doc/release_notes.rst)). Release 1.0 is commit cd8709a
+([release 1.0 run](runs/release-1.0/record.rst)).
 
-The RTL changed after its freeze to fix cases found by a second review of the
-plan and before release 1.0 (the design review document, rows DR-13 to DR-19):
-link_ready stays low after a reset until the core has taken START, START and
-COMMIT writes are acknowledged only once they have taken effect, the fill
-target is clamped to 12 to 64 so that a slice start never waits for the link,
-and a config reset no longer clears the BUSY synchronizer, so that a START
-write held over it while the core decodes is acknowledged. The outline stayed
-as fixed at the freeze. Earlier layouts and their runs are kept in runs/ but
-no longer describe the design.
+After the release run the testbench patch of release 1.1 was tidied (commit
+194b3b7: debug prints removed and failure messages labelled); the layout and
+both sign-off configurations are as released.
 
-The picture shows the final layout with each unit in its own colour
+Release 1.1 reports a block header with the reserved mode code 3, which only a
+corrupted stream or a parameter set that does not match the stream gives, in
+STATUS bit 5 (write 1 to clear), and reads 0x00000101 at 0x001C, so that
+firmware can tell it from release 1.0. The output words are the same. The
+change came after hand-off, so rtl/, tb/, constraints/, flow/ and
+signoff/vdcm_edec.toml are still release 1.0's: the RTL, testbench,
+generator and constraint changes are patches in eco/stream_error/ that make
+applies to a copy, and eco/stream_error/eco.tcl edits the routed release 1.0
+database. It added 60 cells (9 scan flops, 30 gates, a clock leaf buffer and
+20 repair buffers), moved or removed none, and left the pins, outline and LEF
+abstract unchanged. Release 1.1 has its own sign-off configuration,
+signoff/vdcm_edec_eco1.toml, with the same locked limits, the release 1.0
+layout as its frozen start, and its own goals.
+
+The RTL of release 1.0 changed after its freeze to fix cases found by a second
+review of the plan (the design review document, rows DR-13 to DR-19), in the
+outline fixed at the freeze. Earlier layouts and their runs are kept in runs/
+but no longer describe the design.
+
+The picture shows the release 1.0 layout with each unit in its own colour
 (`make layout-picture`, from `make unit-picture`): the eight SRAM strips in
 four rows with channels A and B, the link FIFO in the west column, the lanes
 and output stage in the east region, the south band with the register file,
-the balance queue and the substream 3 lane, and the northeast keep-out.
+the balance queue and the substream 3 lane, and the northeast keep-out. The
+ECO's cells are shown in its run record.
 
 ## Targets and results
 
-Figures are from the [release run](runs/release-1.0/record.rst), `make
-signoff` in a fresh clone of cd8709a, and the project's own checks in that
-run, unless the From column says otherwise.
+Release 1.1 figures are from the [release 1.1 run](runs/release-1.1/record.rst),
+`make signoff` in a fresh clone of c42ff9d, and release 1.0 figures from the
+[release 1.0 run](runs/release-1.0/record.rst) in a fresh clone of cd8709a,
+each with the project's own checks of that run, unless the From column says
+otherwise.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release run |
-| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | release run |
-| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | release run |
-| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns (core, link, config) | checks/clock_skew.tcl |
-| insertion delay | at most 2.7 ns | 1.578 ns (core) | checks/clock_skew.tcl |
-| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | release run |
-| clock trunk wires below Metal4 | 0 | 0 | checks/clock_trunks.py |
-| padding violations | 0 | 0 | checks/padding.py |
-| block shapes on reserved Metal5 tracks | 0 | 0 | checks/reserved_tracks.py |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | release run |
-| throughput, sustained workload at fill target 12 | at most 4.0 cycles per block | 4.000 | release run, bench run workload |
-| throughput, dense run inside a sparse slice | at most 4.0 cycles per block | 4.000 | release run, bench run dense |
-| whole-picture rate, 320-block slices at fill target 64 | at most 4.4 cycles per block | 4.234 (at 9.76 bits per pixel) | release run, bench run picture_rate |
-| size | about 31,000 cells | 31,414 after synthesis (29,584 without buffers and ties) | release run |
-| die area | at most 3,445,793 um2, the outline fixed at RTL freeze | 3,445,792 um2 (2,273.28 x 1,515.78 um) | release run, goal |
-| starting utilization | 52%, padding excluded | 52.05% in the outline fixed at RTL freeze (52.01% at the freeze) | checks/floorplan.py |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | release run |
-| scan shift through every chain | pass | pass, 8 chains | make scan-shift on the final netlist |
-| no unknown control output after reset | pass | pass | make xcheck |
-| LEF abstract true of the layout | pass | pass, 0 faults | checks/abstract.py in make views |
-| planted faults of the project's own checks | each caught | 8 of 8 | release run |
+| Target | Limit | Release 1.0 | Release 1.1 | From |
+|---|---|---|---|---|
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | release runs |
+| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | release runs |
+| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | release runs |
+| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | release runs |
+| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | checks/clock_skew.tcl |
+| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | checks/clock_skew.tcl |
+| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | release runs |
+| clock trunk wires below Metal4 | 0 | 0 | 0 | checks/clock_trunks.py |
+| padding violations | 0 | 0 | 0 | checks/padding.py |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | checks/reserved_tracks.py |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
+| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
+| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | release runs |
+| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
+| ECO: start cells moved, removed | 0 | | 0, 0 | release 1.1 run, goals |
+| ECO: cells added | at most 83, the budget derived in the ECO's run record | | 60 | release 1.1 run, goal |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
+| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | release runs |
+| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | make scan-shift, make eco-scan-shift |
+| no unknown control output after reset | pass | pass | pass | make xcheck, make eco-xcheck |
+| ECO netlist equal to the patched RTL | proved | | EQUIVALENT | make eco-eqcheck |
+| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | checks/abstract.py in make views |
+| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | release runs |
 
 The size check's bar in the limits is twice the requirements' estimate of
 about 31,000 cells, so the size target is judged by the figure in the table.
-The block is one level, so the release run's timing is its flat timing. The
-IR-drop figure rests on feed points where an assumed chip TopMetal2 grid of
+The block is one level, so each release run's timing is its flat timing. The
+IR-drop figures rest on feed points where an assumed chip TopMetal2 grid of
 100 um pitch crosses the block's TopMetal1 pins (flow/power_sources.py). The
 hand-off SPEF and Liberty views carry the parasitics that the sign-off command
-times at each corner, and a read-back of the views alone gives slack within
-0.064 ns of the release run in every mode and corner (doc/integration.rst).
+times at each corner, and a read-back of each release's views alone gives
+slack within 0.065 ns of its release run in every mode and corner
+(doc/integration.rst).
 
 ## Closed and open
 
@@ -87,28 +108,33 @@ e7e45bf), the self-checking testbench with twelve runs, the lane unit test at
 96, 128 and 160 bits, the four-state check, the scan shift simulation through
 all eight chains, constraints for the func and shift modes, synthesis,
 floorplan, power grid with the reserved Metal5 tracks, scan insertion,
-placement, clock trees, routing, GDS, the ECO stage (run on the routed design
-with nothing to fix), the hand-off views with the abstract check and the
-read-back, planted faults for each of the project's own checks, and the
-release run with the three manufacturability checks at zero.
+placement, clock trees, routing, GDS, the hand-off views with the abstract
+check and the read-back, planted faults for each of the project's own checks,
+release 1.0, and release 1.1: its interface and specification, the review
+rows ECO-1 to ECO-5 with their covers, the RTL, testbench, generator and
+constraint patches, the ECO stage with its clock and chain reports, its own
+sign-off configuration with goals and planted faults, its checks and views,
+and its release run.
 
 Open: nothing in signoff/pending.
 
 Known weaknesses: two mutants survive that no Verilator bench can see (an
 index that Verilator wraps to the same bits, and a register read only with a
-reset valid bit); the picture-request mutant is caught only with the register
-clock slower than a picture; the queue-room test stops the lanes only two
-group times before they would run dry, so a small change of the stream could
-make it test lane starvation instead; the START acknowledge bounds of the
-interface hold while clk_core runs at least about three times as fast as
-clk_cfg, and the testbench checks them only at the rated clocks and the one
-slow clk_cfg case; the sign-off command times cells with the flow platform's copy
-of the kit's Liberty, an older revision than the kit's own, which gives 0.018
-ns less hold slack at the fast corner (0.102 ns) in the read-back; the routing
-stage draws the route of a two-pin clock trunk net that the router keeps
-taking below Metal4 where the re-stacking rounds fail, which the release
-layout did not need; a legalizer that ignores the abstract's OVERLAP shapes
-moves cells out of the keep-out (doc/integration.rst).
+reset valid bit), in both releases; the picture-request mutant is caught only
+with the register clock slower than a picture; the queue-room test stops the
+lanes only two group times before they would run dry; the START acknowledge
+bounds of the interface hold while clk_core runs at least about three times as
+fast as clk_cfg; the sign-off command times cells with the flow platform's
+copy of the kit's Liberty, an older revision than the kit's own, which gives
+0.018 ns less hold slack at the fast corner (0.102 ns) in the read-back; a
+legalizer that ignores the abstract's OVERLAP shapes moves cells out of the
+keep-out (doc/integration.rst). For release 1.1: the ECO rebuilds its own
+address decode for 0x0018 and 0x001C instead of reaching the register file's,
+which the layout does not name, so it has 30 gates where synthesis needs 13
+of its own; the header step logic takes group_index from the sequencer and
+the config reset's copy from the start handshake's synchronizer, 1.3 and
+1.5 mm away, through repair buffers; and the frozen check leaves filler cells
+out of its counts, so the [frozen] table has no filler exception.
 
 ## Layout of the repository
 
@@ -122,7 +148,8 @@ moves cells out of the keep-out (doc/integration.rst).
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, GDS and ECO stages (OpenROAD Tcl, KLayout Python), make rules |
 | checks/ | manufacturability, floorplan, scan and skew checks |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configurations of release 1.0 and release 1.1 and the specification's limits |
+| eco/stream_error/ | release 1.1: patches to a copy of the sources, the ECO stage, its budget and pictures |
 | tools/ | tool-specific scripts, make include, versions: see tools/README.rst |
 | doc/ | specification, interface, integration notes, design review, balance model check |
 | runs/ | table of runs and a record of each run that decided something |
@@ -138,18 +165,25 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks, the flow
+It runs the sign-off command's lock, design, bench, mutants and coverage checks on
+release 1.0 and on the patched sources of release 1.1, the flow
 through placement with its checks (unconstrained endpoints, SDC names that match
 nothing, illegal macros, unconnected supplies, padding, reserved tracks,
 floorplan and scan targets), the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the four-state check and the lane unit
 test. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
 `make views` (the hand-off views, the abstract check and the read-back),
-`make signoff` (the layout rebuilt to GDS, the hand-off views, the routed
-layout's checks, the whole sign-off run with the release bars and planted
-faults, and the scan shift, four-state and lane checks on the final netlist;
+`make signoff` (both layouts rebuilt to GDS, both releases' hand-off views,
+the routed layouts' checks, both sign-off configurations with the release bars
+and planted faults, and the scan shift, four-state and lane checks on the
+final netlists;
 the release run compares its figures with runs/signoff.csv, which
 `SIGNOFF_OPTIONS=--record` renews in a run of its own),
 `make unit-picture`, `make path-excerpt`, `make model`, `make cases`.
+Release 1.1: `make eco-sources` (the patched copy), `make eco-synth`,
+`make eco-layout` (the ECO on the release 1.0 database), `make eco-netlist`,
+`make eco-checks` (rules, floorplan, skew, scan shift, four-state check and
+equivalence), `make eco-views`, `make eco-picture`, `make eco-budget`; `make
+signoff` builds and checks both releases.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
