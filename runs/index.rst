@@ -154,3 +154,12 @@ without the eight SRAMs (1,205,201 um2).
      - n/a (incremental route)
      - 0
      - 610,315
+   * - `record run and release 1.1 from a fresh clone <release-1.1/record.rst>`__
+     - c42ff9d
+     - GDS and ECO, release runs of both configurations: SIGNOFF PASS, record 19 of 19, faults 4 of 4 and 8 of 8
+     - +1.192
+     - 0
+     - +0.120 (fast)
+     - n/a (incremental route)
+     - 0
+     - 610,315
