@@ -226,5 +226,10 @@ After the release
 
 The testbench patch was tidied after this run (commit 194b3b7): its debug
 prints were removed, every failure message names the part of the run that
-made it, and comments were shortened. Its checks did not change. The layout
-and the sign-off configuration did not change either.
+made it, and comments were shortened. The layout and both sign-off
+configurations did not change. The sign-off command's function checks were
+run again on the tidied testbench (``--only
+lock,design,bench,coverage,mutants,gatesim`` on the release 1.1
+configuration): all six passed, with the same two surviving mutants, in
+ssm_demux.sv at lines 222 and 60, as before. The whole release run was not
+repeated on that commit.
