@@ -134,3 +134,11 @@ eco-picture:
 .PHONY: eco-budget
 eco-budget:
 	python3 $(ECO_DIR)/budget.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+
+# the testbench on RTL copies with deliberate faults, outside CI: each build
+# takes several minutes. RTL_FAULT_MODELS is the model file of a sign-off
+# bench run on the release 1.1 configuration
+RTL_FAULT_MODELS ?= build/signoff/ci_eco1/bench/models.sv
+.PHONY: eco-rtl-faults
+eco-rtl-faults: $(ECO_SOURCES)
+	$(ECO_DIR)/rtl_faults.sh $(ECO_BUILD)/rtl_faults $(RTL_FAULT_MODELS)

@@ -219,3 +219,69 @@ NOT-EQUIVALENT on a copy of the netlist with cfg_rdata[8]'s new OR left out,
 and the scan trace failed on a copy with STREAM_ERROR's flop left out of its
 chain ("feeds the scan input of 2 flops"); both are planted faults of the
 release 1.1 configuration.
+
+Testbench on RTL faults
+=======================
+
+``make eco-rtl-faults`` builds the patched sources eleven times, each with one
+deliberate fault from eco/stream_error/faults, and runs the workload, headers,
+resets, registers, live_resets and start_resets runs of the finished
+testbench (commit 194b3b7) on each. The copy with no fault passed all six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that failed
+     - First error
+   * - cfg_reset_clears_req: the config reset also clears err_req and the
+       pending flop
+     - resets
+     - "rst_cfg_n round, phase 0: STATUS read at 74582.9 ns returned
+       STREAM_ERROR 0, the interface requires 1"
+   * - core_reset_keeps_request_sync: a core reset leaves the register file's
+       request synchronizer running
+     - resets
+     - "rst_core_n round, phase 2: ... returned STREAM_ERROR 1, the interface
+       requires 0"
+   * - set_from_first_stage: the flag set from the first and second stages
+     - headers, resets
+     - "stream error case: STATUS read at 8902.9 ns returned STREAM_ERROR 1,
+       the interface requires 0"
+   * - clear_wins_over_set: a clear at the set edge wins
+     - headers
+     - "stream error case: ... returned STREAM_ERROR 0, the interface
+       requires 1"
+   * - no_pending: a header that waits is dropped
+     - headers
+     - "stream error case: ... returned STREAM_ERROR 0, the interface
+       requires 1"
+   * - flag_kept_by_cfg_reset: the flag is cleared by the core reset instead
+       of the config reset
+     - resets, registers, live_resets, start_resets
+     - "resets: ... returned STREAM_ERROR 0, the interface requires 1"
+   * - flag_cleared_by_core_reset: the core reset also clears the flag
+     - resets, registers, live_resets, start_resets
+     - "resets: ... returned STREAM_ERROR 0, the interface requires 1"
+   * - clear_by_bit_four: a write of bit 4 clears STREAM_ERROR
+     - headers, resets, registers, start_resets
+     - "stream error case: ... returned STREAM_ERROR 1, the interface
+       requires 0"
+   * - status_bit_four: STATUS bit 5 also shows LINK_RESET
+     - resets, registers
+     - "resets: ... returned STREAM_ERROR 1, the interface requires 0"
+   * - revision_wrong: REVISION reads 0x00000100
+     - registers
+     - "register 001c reads 00000100, expected 00000101"
+   * - ack_sync_kept_by_cfg_reset: the config reset leaves the core's
+       acknowledge synchronizer running
+     - none
+     - not caught
+
+The last fault is not caught. The core's acknowledge synchronizer then
+follows err_ack, which the config reset clears, two clk_core cycles later,
+and at the rated clocks that ends while the register file is still in reset,
+so nothing changes at the ports. With a clk_core slower than about a third of
+clk_cfg it would hold a pending event back past the interface's 6 Tcfg after
+rst_cfg_n rises; the testbench has no config reset with a slow clk_core, so
+this is a gap in the tests, listed in the release notes.

@@ -1,0 +1,17 @@
+deliberate test bug: clear wins over set
+diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
+--- a/rtl/reg_port.sv
++++ b/rtl/reg_port.sv
+@@ -309,10 +309,10 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       stream_error <= 1'b0;
+-    end else if (err_req_sync && !err_ack) begin
+-      stream_error <= 1'b1;
+     end else if (write_status && cfg_wdata[5]) begin
+       stream_error <= 1'b0;
++    end else if (err_req_sync && !err_ack) begin
++      stream_error <= 1'b1;
+     end
+   end
+ 
