@@ -125,8 +125,8 @@ Release 1.1 weaknesses
 * An RTL copy whose config reset leaves the core's acknowledge synchronizer
   running passes the testbench. At the rated clocks the difference, two
   clk_core cycles, ends while the register file is still in reset; with a
-  clk_core slower than about a third of clk_cfg it would delay the delivery of
-  a pending event past the interface's 6 Tcfg, and no test runs that case.
+  slow clk_core and a short config reset it would delay the delivery of a
+  pending event past the interface's 6 Tcfg, and no test runs that case.
 * Zero-delay simulation sets the flag at the third clk_cfg edge only, so the
   fourth-edge case that the interface allows is never exercised.
 * The frozen check leaves filler cells out of its counts, so the [frozen]

@@ -281,7 +281,7 @@ testbench (commit 194b3b7) on each. The copy with no fault passed all six.
 The last fault is not caught. The core's acknowledge synchronizer then
 follows err_ack, which the config reset clears, two clk_core cycles later,
 and at the rated clocks that ends while the register file is still in reset,
-so nothing changes at the ports. With a clk_core slower than about a third of
-clk_cfg it would hold a pending event back past the interface's 6 Tcfg after
+so nothing changes at the ports. With a slow clk_core and a short config
+reset it would hold a pending event back past the interface's 6 Tcfg after
 rst_cfg_n rises; the testbench has no config reset with a slow clk_core, so
 this is a gap in the tests, listed in the release notes.

@@ -133,8 +133,12 @@ address decode for 0x0018 and 0x001C instead of reaching the register file's,
 which the layout does not name, so it has 30 gates where synthesis needs 13
 of its own; the header step logic takes group_index from the sequencer and
 the config reset's copy from the start handshake's synchronizer, 1.3 and
-1.5 mm away, through repair buffers; and the frozen check leaves filler cells
-out of its counts, so the [frozen] table has no filler exception.
+1.5 mm away, through repair buffers; the frozen check leaves filler cells
+out of its counts, so the [frozen] table has no filler exception; and of
+eleven deliberate RTL faults (`make eco-rtl-faults`) the testbench catches
+ten, but not a config reset that leaves the core's acknowledge synchronizer
+running, which changes nothing at the ports at the rated clocks and is not
+tested with a slow clk_core (runs/eco-stream-error-2026-12-20).
 
 ## Layout of the repository
 
