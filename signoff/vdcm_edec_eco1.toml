@@ -164,13 +164,6 @@ max = 0
 figure = "cells_added"
 max = 83
 
-# scan
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after placement; in the RTL scan_out is tied low and scan_in is unread"
-
 # planted faults of the ECO
 [[fault]]
 name = "eco_flop_on_gated_clock"
