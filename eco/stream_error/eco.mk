@@ -142,3 +142,10 @@ RTL_FAULT_MODELS ?= build/signoff/ci_eco1/bench/models.sv
 .PHONY: eco-rtl-faults
 eco-rtl-faults: $(ECO_SOURCES)
 	$(ECO_DIR)/rtl_faults.sh $(ECO_BUILD)/rtl_faults $(RTL_FAULT_MODELS)
+
+# every run of the testbench on the patched sources at the 150 MHz grade's
+# clocks, at its core clock with the rated link, and at the rated clocks,
+# outside CI. a failing run is a result here, not an error
+.PHONY: eco-bench-trial
+eco-bench-trial: $(ECO_SOURCES)
+	$(ECO_DIR)/bench_trial.sh $(ECO_BUILD)/bench_trial $(RTL_FAULT_MODELS)

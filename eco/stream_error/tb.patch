@@ -28,7 +28,7 @@
  
    logic clk_core;
    logic clk_link;
-@@ -153,6 +162,64 @@
+@@ -154,6 +163,64 @@
    real reset_least_cycles;
    real reset_most_cycles;
  
@@ -93,7 +93,7 @@
    // idle watch after a short reset that follows an acknowledged START
    bit idle_watch;
    realtime idle_broken_time;
-@@ -228,10 +295,29 @@
+@@ -229,10 +296,29 @@
      idle_watch = 1'b0;
      idle_broken_time = 0;
      idle_broken_signal = "";
@@ -123,7 +123,7 @@
      end
    end
  
-@@ -408,6 +494,82 @@
+@@ -411,6 +497,82 @@
    always @(negedge rst_cfg_n or posedge rst_cfg_n)
      cfg_reset_edge = cfg_edge;
  
@@ -206,7 +206,7 @@
    // The core's part of the START round trip is 2 to 3 clk_core cycles, and
    // every clk_cfg edge inside it delays cfg_ack by one edge.
    function automatic int start_ack_least();
-@@ -515,13 +677,13 @@
+@@ -518,13 +680,13 @@
      cfg_reset_edge_sampled <= cfg_reset_edge;
    end
  
@@ -223,7 +223,7 @@
        @(negedge clk_cfg);
      cfg_req = 1'b1;
      cfg_write = write;
-@@ -539,6 +701,8 @@
+@@ -542,6 +704,8 @@
      cfg_last_wait = waited - 1;
      cfg_ack_time = $realtime - cfg_period / 2.0;
      read_data = cfg_rdata;
@@ -232,7 +232,7 @@
  
      // a slow requester keeps cfg_req up after the acknowledge
      repeat (hold) begin
-@@ -556,23 +720,562 @@
+@@ -559,23 +723,562 @@
      cfg_access(1'b1, address, data, unused);
    endtask
  
@@ -799,7 +799,7 @@
      for (int index = 0; index < PARAM_DEPTH; index++)
        params[index] = 32'h0;
      $readmemh({directory, "params.hex"}, params);
-@@ -633,6 +1336,7 @@
+@@ -636,6 +1339,7 @@
  
    task automatic output_restart();
      @(negedge clk_core);
@@ -807,7 +807,7 @@
      out_index = 0;
      out_check = 1'b1;
      out_quiet = 1'b0;
-@@ -769,6 +1473,394 @@
+@@ -778,6 +1482,394 @@
      $display("%s: words %0d to %0d, %0d stall cycles", label, first, last, gaps);
    endtask
  
@@ -846,7 +846,7 @@
 +    if (word < 0 || word >= OUT_DEPTH)
 +      return;
 +    waited = 0;
-+    while (word_load_restart[word] != restarts && waited < STALL_LIMIT) begin
++    while (word_load_restart[word] != restarts && waited < stall_cycles(STALL_LIMIT)) begin
 +      @(word_loaded or posedge clk_core);
 +      waited++;
 +    end
@@ -1202,7 +1202,7 @@
    // runs
    task automatic test_workload();
      real figure;
-@@ -784,6 +1876,9 @@
+@@ -793,6 +1885,9 @@
          fail($sformatf("%.3f core cycles per block in the steady state, at most 4.0 allowed", figure));
      end
      expect_quiet(200);
@@ -1212,7 +1212,7 @@
    endtask
  
    task automatic test_stalls();
-@@ -856,6 +1951,10 @@
+@@ -865,6 +1960,10 @@
      power_on(1'b0);
      run_case("headers", 25, 25);
      expect_quiet(200);
@@ -1223,7 +1223,7 @@
    endtask
  
    task automatic test_resets();
-@@ -1010,6 +2109,8 @@
+@@ -1019,6 +2118,8 @@
        held_commit_across_config_reset(commit_offsets[index], waiting);
      if (waiting == 0)
        fail("no config reset came while a COMMIT write was held");
@@ -1232,7 +1232,7 @@
    endtask
  
    task automatic test_registers();
-@@ -1025,12 +2126,16 @@
+@@ -1034,12 +2135,16 @@
      cfg_read_check(ADDR_FILL_TARGET, 32'h10);
      cfg_read_check(ADDR_COMMIT, 32'h0);
      cfg_read_check(ADDR_START, 32'h0);
@@ -1250,7 +1250,7 @@
      cfg_access(1'b1, ADDR_SLICE_BLOCKS, 32'h0000_0042, value, 2);
      cfg_read_check(ADDR_SLICE_BLOCKS, 32'h0000_0042);
  
-@@ -1047,6 +2152,11 @@
+@@ -1056,6 +2161,11 @@
      // read-only and write-only registers
      cfg_write_register(ADDR_ID, 32'h0);
      cfg_read_check(ADDR_ID, BLOCK_ID);
@@ -1262,7 +1262,7 @@
      cfg_write_register(ADDR_STATUS, 32'hFFFF_FFFF);
      cfg_read_check(ADDR_STATUS, 32'h0);
  
-@@ -1054,12 +2164,13 @@
+@@ -1063,12 +2173,13 @@
      cfg_write_register(ADDR_SLICE_BLOCKS, 32'h0000_1234);
      cfg_write_register(ADDR_PICTURE_SLICES, 32'h0000_00A5);
      cfg_write_register(ADDR_FILL_TARGET, 32'h0000_0155);
@@ -1277,7 +1277,7 @@
      cfg_read_check(ADDR_SLICE_BLOCKS, 32'h0000_1234);
      cfg_read_check(ADDR_PICTURE_SLICES, 32'h0000_00A5);
      cfg_read_check(ADDR_FILL_TARGET, 32'h0000_0155);
-@@ -1125,12 +2236,43 @@
+@@ -1137,12 +2248,43 @@
      // wait for the previous acknowledge to fall before it asks again, whatever the
      // clock ratio, or the register file never sees a new request.
      cfg_period = SLOW_CFG_PERIOD;
@@ -1321,15 +1321,15 @@
    endtask
  
    // Each picture boundary gets a COMMIT of the same set P at a swept offset from
-@@ -1826,6 +2968,7 @@
+@@ -1865,6 +3007,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-     $display("test %s, clk_core period %.3f ns", test_name, core_period);
+     $display("test %s, clk_core period %.3f ns, clk_link period %.3f ns", test_name, core_period, link_period);
 +    part = test_name;
  
      case (test_name)
        "workload": test_workload();
-@@ -1851,6 +2994,7 @@
+@@ -1890,6 +3033,7 @@
                 reset_acks, reset_least, reset_most, reset_least_cycles, reset_most_cycles);
      if (request_acks + reset_acks == 0)
        fail("no START acknowledge was held to its bounds");
