@@ -332,7 +332,7 @@ Bit window
 ==========
 
 Each lane keeps a window of WINDOW_BITS bits (a parameter of 96 to 160, set to
-128) and a fill count, and a prefetch queue of up to seven 32-bit halves (three
+160 in the block) and a fill count, and a prefetch queue of up to seven 32-bit halves (three
 and a half mux words) beyond the window. A read is issued when the halves held
 after this cycle's merge, plus two for each read in flight, come to at most
 five. Each cycle the window takes the next one or two halves that fit above its
