@@ -15,9 +15,12 @@ test -f $src/design.json || { echo "no patched sources, run make eco-sources fir
 test -f "$models" || { echo "no model file $models"; exit 1; }
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('$src/design.json'))['files']))")
+# the testbench is one large C++ unit: unoptimized it builds in about a
+# minute instead of a quarter of an hour, and its runs take seconds
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir "$out/obj" --cc --main --exe --prefix Vbench \
-    --top-module vdcm_edec_tb -o bench --x-initial unique --x-assign unique -j 4 --build \
+    --top-module vdcm_edec_tb -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j 4 --build \
     "$models" $files "$src/tb/vdcm_edec_tb.sv" > "$out/build.log" 2>&1 \
     || { echo "the build failed, see $out/build.log"; exit 1; }
 

@@ -135,9 +135,10 @@ eco-picture:
 eco-budget:
 	python3 $(ECO_DIR)/budget.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 
-# the testbench on RTL copies with deliberate faults, outside CI: each build
-# takes several minutes. RTL_FAULT_MODELS is the model file of a sign-off
-# bench run on the release 1.1 configuration
+# the testbench on an RTL copy with no fault and on copies with deliberate
+# faults, outside CI: twelve builds of about a minute each. RTL_FAULT_MODELS
+# is the model file of a sign-off bench run on the release 1.1 configuration,
+# which make ci leaves
 RTL_FAULT_MODELS ?= build/signoff/ci_eco1/bench/models.sv
 .PHONY: eco-rtl-faults
 eco-rtl-faults: $(ECO_SOURCES)
