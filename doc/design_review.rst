@@ -313,7 +313,11 @@ before the RTL patch and the ECO were written.
        fails with "STATUS read ... returned STREAM_ERROR 0, the interface
        requires 1", and one whose core reset leaves the register file's
        request synchronizer running fails with "returned STREAM_ERROR 1, the
-       interface requires 0"
+       interface requires 0". Since the testbench change after release 1.1,
+       the run also places a config reset at a 250 ns clk_core that meets a
+       header parsed as it begins, and one whose config reset leaves the
+       core's acknowledge synchronizer running fails with "STATUS read ...
+       returned STREAM_ERROR 0, the interface requires 1"
    * - ECO-3
      - A corrupt stream has a reserved header in every block, so a handshake
        is nearly always in flight, and a header that waits in the pending flop

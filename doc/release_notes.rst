@@ -2,6 +2,35 @@
 vdcm_edec releases
 =========================
 
+Testbench after release 1.1
+===========================
+
+The testbench changed after the release 1.1 run, to be locked for a 150 MHz
+grade that runs it at clk_core 6.666 ns and clk_link 8.333 ns. The released
+layouts, netlists and sign-off figures of both releases are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Releases
+   * - clk_link from ``+link_period_ns`` (default 10.416 ns); waits that end
+       on link words last as many clk_link cycles when the link is the slower
+       clock; the registers run's commit sweep steps by clk_cfg cycles
+     - 1.0 and 1.1
+   * - headers run: clk_cfg's phase is stepped where the clocks are near a
+       whole ratio, late headers are passed over, and the case is played
+       again until the request has met every phase bin
+     - 1.1
+   * - resets run: a config reset at a 250 ns clk_core that meets a reserved
+       header parsed as it begins, held to 6 Tcfg after rst_cfg_n rises, which
+       catches the one deliberate RTL fault that release 1.1's testbench missed
+     - 1.1
+
+At the default periods every run prints what it printed before, apart from
+its first line. ``make eco-bench-trial`` runs the release 1.1 testbench at
+the grade's clocks (runs/bench-grade-trial-2026-12-20).
+
 Release 1.1
 ===========
 
@@ -126,7 +155,9 @@ Release 1.1 weaknesses
   running passes the testbench. At the rated clocks the difference, two
   clk_core cycles, ends while the register file is still in reset; with a
   slow clk_core and a short config reset it would delay the delivery of a
-  pending event past the interface's 6 Tcfg, and no test runs that case.
+  header parsed as the reset begins past the interface's 6 Tcfg, and the
+  release 1.1 testbench runs no such case. The testbench after release 1.1
+  does, and catches it.
 * Zero-delay simulation sets the flag at the third clk_cfg edge only, so the
   fourth-edge case that the interface allows is never exercised.
 * The frozen check leaves filler cells out of its counts, so the [frozen]

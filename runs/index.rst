@@ -163,3 +163,12 @@ without the eight SRAMs (1,205,201 um2).
      - n/a (incremental route)
      - 0
      - 610,315
+   * - `testbench at the 150 MHz grade's clocks, and the release 1.1 test gap <bench-grade-trial-2026-12-20/record.rst>`__
+     - 29d1dcb, eb05b6c
+     - function checks of both configurations (lock, design, bench, gatesim, mutants, coverage): all passed; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

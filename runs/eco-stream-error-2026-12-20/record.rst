@@ -284,4 +284,7 @@ and at the rated clocks that ends while the register file is still in reset,
 so nothing changes at the ports. With a slow clk_core and a short config
 reset it would hold a pending event back past the interface's 6 Tcfg after
 rst_cfg_n rises; the testbench has no config reset with a slow clk_core, so
-this is a gap in the tests, listed in the release notes.
+this is a gap in the tests, listed in the release notes. A later testbench
+change adds a case that catches it (runs/bench-grade-trial-2026-12-20); it
+is described there, with the reason why a header that already waits cannot
+show it.

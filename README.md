@@ -26,8 +26,18 @@ scripts passed ([release 1.1 run](runs/release-1.1/record.rst),
 ([release 1.0 run](runs/release-1.0/record.rst)).
 
 After the release run the testbench patch of release 1.1 was tidied (commit
-194b3b7: debug prints removed and failure messages labelled); the layout and
-both sign-off configurations are as released.
+194b3b7: debug prints removed and failure messages labelled), and later the
+testbench was made ready for a 150 MHz grade (commits 47429e6, 55c5967 and
+29d1dcb): both releases' testbench drives clk_link from `+link_period_ns`
+(default 10.416 ns) and counts its link waits in link cycles, the registers
+run's commit sweep steps by clk_cfg cycles, the release 1.1 headers run steps
+clk_cfg's phase where the clocks are near a whole ratio, and its resets run
+holds a config reset at a slow clk_core to the interface's 6 Tcfg bound. The
+released layouts, netlists and sign-off figures are unchanged; the function
+checks (lock, design, bench, gatesim, mutants, coverage) were run again on
+both configurations with the testbench of 29d1dcb and passed, with the same
+bench, mutant and coverage figures
+([testbench run](runs/bench-grade-trial-2026-12-20/record.rst)).
 
 Release 1.1 reports a block header with the reserved mode code 3, which only a
 corrupted stream or a parameter set that does not match the stream gives, in
@@ -114,7 +124,10 @@ release 1.0, and release 1.1: its interface and specification, the review
 rows ECO-1 to ECO-5 with their covers, the RTL, testbench, generator and
 constraint patches, the ECO stage with its clock and chain reports, its own
 sign-off configuration with goals and planted faults, its checks and views,
-and its release run.
+and its release run; and, after it, the testbench's link period plusarg, its
+trial at the 150 MHz grade's clocks (every release 1.1 run passes at 6.666 ns
+clk_core with an 8.333 ns link, and all but the whole-picture rate with the
+link at 10.416 ns), and the release 1.1 test gap.
 
 Open: nothing in signoff/pending.
 
@@ -134,11 +147,14 @@ which the layout does not name, so it has 30 gates where synthesis needs 13
 of its own; the header step logic takes group_index from the sequencer and
 the config reset's copy from the start handshake's synchronizer, 1.3 and
 1.5 mm away, through repair buffers; the frozen check leaves filler cells
-out of its counts, so the [frozen] table has no filler exception; and of
-eleven deliberate RTL faults (`make eco-rtl-faults`) the testbench catches
-ten, but not a config reset that leaves the core's acknowledge synchronizer
-running, which changes nothing at the ports at the rated clocks and is not
-tested with a slow clk_core (runs/eco-stream-error-2026-12-20).
+out of its counts, so the [frozen] table has no filler exception. Of eleven
+deliberate RTL faults (`make eco-rtl-faults`) the release 1.1 testbench
+caught ten, not a config reset that leaves the core's acknowledge
+synchronizer running (runs/eco-stream-error-2026-12-20); the testbench after
+release 1.1 catches all eleven (runs/bench-grade-trial-2026-12-20). Its new
+case needs a clk_core of at least 241 ns and runs on one pair of headers, and
+at 6.666 ns with the link at 10.416 ns the headers run needs three of its
+four passes to meet every phase bin.
 
 ## Layout of the repository
 
@@ -188,6 +204,10 @@ Release 1.1: `make eco-sources` (the patched copy), `make eco-synth`,
 `make eco-layout` (the ECO on the release 1.0 database), `make eco-netlist`,
 `make eco-checks` (rules, floorplan, skew, scan shift, four-state check and
 equivalence), `make eco-views`, `make eco-picture`, `make eco-budget`; `make
-signoff` builds and checks both releases.
+signoff` builds and checks both releases. After `make ci`, `make
+eco-rtl-faults` runs the release 1.1 testbench on an RTL copy with no fault
+and on eleven with one deliberate fault each, and `make eco-bench-trial` runs
+all twelve runs at 6.666/8.333, 6.666/10.416 and 8.695/10.416 ns (clk_core
+and clk_link periods), where a failing run is a result.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
