@@ -319,6 +319,13 @@ The surviving mutants are the two in ssm_demux that both releases list. The
 long check times come from building the testbench, which compiles to one
 large C++ unit, for each check while other builds ran on the machine.
 
+CI (.ci/run with an empty HOME) passed on a clean clone of fa8e524 in 21.0
+minutes, against 7.9 minutes at release 1.1. Most of the growth is the
+release 1.1 bench build: the testbench's main C++ unit grew from 9.1 to
+10.7 MB with the headers rework, and gcc took 11.5 minutes over it at -O1.
+Building it unoptimized takes about a minute, but the sign-off command
+chooses its own build options.
+
 Not run or not shown
 ====================
 
