@@ -329,6 +329,8 @@ chooses its own build options.
 Not run or not shown
 ====================
 
+- No layout was made, so this record has no layout picture; the release
+  1.1 record's pictures still describe both layouts.
 - The whole release run of either configuration was not repeated; the
   layouts, netlists and their sign-off figures are those of release 1.1's
   run, since no file that makes them changed.
