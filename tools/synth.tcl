@@ -3,14 +3,16 @@ set_thread_count 8
 
 # libraries, slow corner
 # the first Liberty sets the units, so the SRAM view comes last
+# SYNTH_SRAM names the grade's macro
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 # wires from the technology instead of the wire-load model
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
 
 # barred cells
 # scan flops are swapped in after the floorplan and delay cells come with hold repair

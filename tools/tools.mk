@@ -11,15 +11,17 @@ SIMULATOR := $(POPPY)
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SLOW_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MASTER ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_SRAM_LIB = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 # synthesis
 # a patched copy of the sources is synthesized with SYNTH_DESIGN_FILE and SYNTH_SDC set
 SYNTH_DESIGN_FILE ?= design.json
 SYNTH_SDC ?= constraints/vdcm_edec_func.sdc
-export SYNTH_DESIGN_FILE SYNTH_SDC
+SYNTH_SRAM ?= $(SRAM_MASTER)
+export SYNTH_DESIGN_FILE SYNTH_SDC SYNTH_SRAM
 $(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(SYNTH_INPUTS) tools/synth.tcl
-$(SYNTH_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(GATESYN) --version | head -1) window=$(WINDOW_BITS) kit=$(KIT_REF) design=$(SYNTH_DESIGN_FILE) sdc=$(SYNTH_SDC)
+$(SYNTH_DIR)/inputs.sha256: STAMP_TEXT = $(shell $(GATESYN) --version | head -1) window=$(WINDOW_BITS) kit=$(KIT_REF) design=$(SYNTH_DESIGN_FILE) sdc=$(SYNTH_SDC)$(if $(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SYNTH_SRAM)), sram=$(SYNTH_SRAM))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $@
@@ -66,7 +68,7 @@ XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: xcheck
