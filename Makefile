@@ -34,6 +34,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include eco/stream_error/eco.mk
+include grade150/grade.mk
 -include proto/model.mk
 
 synth: $(SYNTH_NETLIST)
