@@ -357,3 +357,73 @@ before the RTL patch and the ECO were written.
        cells_removed at 0. That check leaves filler cells out of its counts,
        so the [frozen] table needs no except entry for them; one that matches
        no change fails the check, as a trial run showed
+
+Release 1.2
+-----------
+
+The plan for release 1.2, the 150 MHz grade, had the same review before its
+RTL was written. Four faults were shown. Each row's cover is filled in as its
+run passes; a cover that has not passed yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G-1
+     - The whole-picture case (fill target 64, 9.76 bits per pixel) carries
+       3.236 link words per block. At one word per 10.416 ns that is 5.06
+       core cycles per block at 6.666 ns, against the specification's 4.4,
+       and the product's 33.5 million blocks a second need 108.5 million
+       words a second.
+     - high
+     - clk_link rises to 120 MHz (4.05 core cycles of link time per block),
+       and the testbench takes the link period from +link_period_ns.
+     - not yet run on the grade's RTL. On release 1.1's RTL the picture_rate
+       run gave 5.077 cycles per block with the link at 10.416 ns and 4.234
+       at 8.333 ns (run record "Testbench at the 150 MHz grade's clocks")
+   * - G-2
+     - With the read enable taken from a flop that the read decision loads,
+       the read moves one edge later (report g + 1 to merge g + 7), and the
+       fill target derivation gives 14 words, not 12. The prefetch rule then
+       issues two reads in three cycles, 42.7 bits a cycle, so the biggroups
+       run stalls, and a 14-word clamp changes nine test cases that commit 12
+       or 13.
+     - high
+     - the read enable comes from a register that is high whenever a read may
+       be wanted next cycle, and the address from the address register; the
+       late decision only advances the address and marks the data valid, so
+       the read keeps its edge.
+     - not yet run on the grade's RTL: the biggroups and workload runs at
+       fill target 12, and placed timing of the macros' read enable and
+       address pins
+   * - G-3
+     - The testbench takes the parse edge as the group 0 load edge minus two.
+       One more cycle between parse and output makes it place the parse
+       250 ns late at its slow clk_core, so a STATUS read returns
+       STREAM_ERROR 1 where its model requires 0, and about one header in six
+       fails at the rated clocks.
+     - high
+     - every cycle relation that the interface states at the ports stays; a
+       cycle added after the parse delays err_req by the same, or the cycle
+       goes ahead of the parse in all four lanes.
+     - not yet run on the grade's RTL: the headers and resets runs at the
+       grade's clocks
+   * - G-4
+     - At zero skew the 512x32 read path has -0.837 ns at 6.666 ns. Extra
+       clock delay on the register branch gains 0.95 of itself in setup and
+       counts 1.05 of itself in the skew, so the offset must be at least
+       0.93 ns, and skew over register and SRAM clock pins is then about
+       1.2 ns against the requirements' 0.6 ns.
+     - high
+     - the grade uses the 256x32 two-port macro (5.25 ns clock to output,
+       about 0.5 ns of read slack at zero skew), whose 256 words hold the
+       specification's bound on a substream's FIFO, and the clock pins stay
+       balanced.
+     - not yet run on the grade's RTL: the skew check over register and SRAM
+       clock pins, the read paths in sign-off's timing, and the RTL's
+       occupancy assertion reached by the picture_rate and biggroups runs

@@ -765,3 +765,97 @@ The clk_cfg leaves there have room under the fanout limit of 8. Every clk_core
 leaf beside the header lane already drives 8 flops, so the core side gets a
 leaf buffer of its own, on a branch net of the same depth as the mode
 register's branch, and its flops see the clock when their neighbours do.
+
+Release 1.2, the 150 MHz grade
+==============================
+
+The timing controller is to drive a 2560 x 1600 panel at 120 Hz. With reduced
+blanking (CVT-RB2, 2,640 x 1,694 total) that is 536.7 Mpixel/s, or 33.5 million
+blocks a second. At the whole-picture bound of 4.4 core cycles per block the
+core clock must run at 147.6 MHz or more, so the grade runs it at 150 MHz.
+The grade is a new implementation of release 1.1 from its RTL, signed off as
+vdcm_edec_150. Its function, register map, REVISION value, port budgets,
+uncertainties, manufacturability rules, outline, keep-out, pins and pin order
+are release 1.1's, so the chip takes it in the same place.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+   * - core
+     - clk_core
+     - 6.666 ns (150 MHz)
+     - 40 ns
+   * - link
+     - clk_link
+     - 8.333 ns (120 MHz)
+     - 40 ns
+   * - config
+     - clk_cfg
+     - 40 ns (25 MHz)
+     - 40 ns
+
+The link clock rises with the core clock. The testbench's whole-picture case
+(fill target 64, 9.76 bits per pixel) carries 3.236 link words per block, so
+33.5 million blocks a second need 108.5 million link words a second, more than
+a 96 MHz link gives. At 120 MHz the link leaves 4.05 core cycles of link time
+per block. The link clock comes from the receiver, so the chip must raise the
+receiver's output clock with it.
+
+Every max-delay bound of the crossing constraints is one period of its capture
+clock, taken from the clock's period in the constraints.
+
+Memories
+--------
+
+Each substream keeps its FIFO in two RM_IHPSG13_2P_256x32_c2_bm_bist macros
+(256 words of 64 bits), in place of the two 512x32 macros of release 1.1. The
+512x32 macro's read path does not fit the grade's period: its clock to output
+is 6.56 ns at the slow corner, 6.89 ns with the late derate, and closing it by
+an earlier SRAM clock would break the 0.6 ns skew limit over register and SRAM
+clock pins. The 256x32 macro's clock to output is 5.25 ns, which leaves about
+0.5 ns of slack at zero skew into the channel register.
+
+256 words hold every substream, because the balance model bounds what a
+substream can hold. The count c[s] of the Counts and requests section is at
+most 64 T + 63 bits after each group time's requests, and the bits of a
+substream's words in the request queue, the link FIFO, the write register, the
+SRAM FIFO, the reads in flight, the prefetch queue and the window never exceed
+it, because a consumed bit leaves the window before its report lowers the
+count. While the SRAM FIFO holds a word, the window holds at least
+WINDOW_BITS - 31 = 129 bits and the prefetch queue and the reads in flight at
+least 192 bits (the Bit window section), so the FIFO holds at most
+
+   (64 T + 63 - 129 - 192) / 64, rounded down, = T - 5 words,
+
+59 words at the highest fill target of 64. A simulation-only assertion in the
+RTL checks this bound for the fill target that the core is using. The
+testbench's picture_rate and biggroups runs at fill target 64 reach it in
+every substream, and an RTL copy whose assertion allows one word fewer fails
+both runs.
+
+Read issue
+----------
+
+The read port's enable comes from a register that is high whenever a read may
+be wanted in the next cycle, and the read address from the read address
+register, so no decision logic reaches the macro pins. The window's read
+decision, which release 1.1 took to the macro's enable, now only advances the
+read address and marks the read data valid, at the same edge as before. The
+refill loop therefore keeps its cycles, and the fill target range of 12 to 64
+words stands. A read that the window does not take reads a word that stays in
+the FIFO and is read again, so it costs only the read's power.
+
+Cycle relations
+---------------
+
+Every cycle relation that the interface states at the ports is release 1.1's.
+A block's group 0 word is put on out_data at the second clk_core edge after its
+parse edge, and the stream error request rises at the clk_core edge after the
+parse edge, so the set times of the interface hold with the grade's periods.
