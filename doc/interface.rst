@@ -565,3 +565,29 @@ Requests that meet
    * - link word and a slice end
      - the words of queued requests are discarded as they arrive; the
        order is fixed by the balance model, not by the timing
+
+Release 1.2
+===========
+
+The 150 MHz grade, release 1.2, has release 1.1's ports, pins, registers,
+REVISION value and behaviour at every port. Only the rated clocks change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.1
+     - Release 1.2
+   * - clk_core
+     - 115 MHz
+     - 150 MHz
+   * - clk_link
+     - 96 MHz
+     - 120 MHz
+   * - clk_cfg
+     - 25 MHz
+     - 25 MHz
+
+The set times of STREAM_ERROR follow from the same formulas. At the grade's
+clocks a lone reserved header sets the flag 86.7 to 166.7 ns after its parse
+edge, and one parsed while a handshake is in flight within 533.3 ns.
