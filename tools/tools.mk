@@ -66,6 +66,7 @@ $(EQCHECK_PASS): $(EQCHECK_DIR)/inputs.sha256
 # the kit's cell and SRAM models; XCHECK_DIR moves its folder
 XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_SEED ?= 1
+XCHECK_TB ?= tb/xcheck_tb.sv
 XCHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
@@ -75,7 +76,7 @@ XCHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 xcheck:
 	mkdir -p $(XCHECK_DIR)
 	$(POPPY) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 4 --cache $(XCHECK_DIR)/cache \
-	    --top xcheck_tb --seed $(XCHECK_SEED) $(addprefix -v ,$(XCHECK_MODELS)) $(RTL_FILES) tb/xcheck_tb.sv \
+	    --top xcheck_tb --seed $(XCHECK_SEED) $(addprefix -v ,$(XCHECK_MODELS)) $(RTL_FILES) $(XCHECK_TB) \
 	    > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; tail -3 $(XCHECK_DIR)/xcheck.log; exit $$status
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
