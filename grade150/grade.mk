@@ -35,3 +35,18 @@ GRADE_SYNTH_OPTIONS = SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_DESIGN_FILE=$(GRADE_DIR
 .PHONY: grade-synth
 grade-synth: $(GRADE_SOURCES)
 	$(MAKE) --no-print-directory synth $(GRADE_SYNTH_OPTIONS)
+
+# four-state check on the grade's RTL
+# the testbench is release 1.0's, copied with the grade's clock periods
+GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["files"]))')
+GRADE_XCHECK_TB := $(GRADE_BUILD)/tb/xcheck_tb.sv
+
+$(GRADE_XCHECK_TB): tb/xcheck_tb.sv $(GRADE_DIR)/grade.mk
+	@mkdir -p $(@D)
+	sed -e 's/CORE_PERIOD = 8.695;/CORE_PERIOD = 6.666;/' -e 's/LINK_PERIOD = 10.416;/LINK_PERIOD = 8.333;/' $< > $@
+	grep -q 'CORE_PERIOD = 6.666;' $@ && grep -q 'LINK_PERIOD = 8.333;' $@
+
+.PHONY: grade-xcheck
+grade-xcheck: $(GRADE_SOURCES) $(GRADE_XCHECK_TB)
+	$(MAKE) --no-print-directory xcheck SRAM_MASTER=$(GRADE_SRAM) RTL_FILES="$(GRADE_RTL_FILES)" \
+	    XCHECK_DIR=$(GRADE_BUILD)/xcheck XCHECK_TB=$(GRADE_XCHECK_TB)
