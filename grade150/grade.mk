@@ -50,3 +50,8 @@ $(GRADE_XCHECK_TB): tb/xcheck_tb.sv $(GRADE_DIR)/grade.mk
 grade-xcheck: $(GRADE_SOURCES) $(GRADE_XCHECK_TB)
 	$(MAKE) --no-print-directory xcheck SRAM_MASTER=$(GRADE_SRAM) RTL_FILES="$(GRADE_RTL_FILES)" \
 	    XCHECK_DIR=$(GRADE_BUILD)/xcheck XCHECK_TB=$(GRADE_XCHECK_TB)
+
+# lane unit test on the grade's lanes at 96, 128 and 160 bits
+.PHONY: grade-lane-test
+grade-lane-test: $(GRADE_SOURCES)
+	$(MAKE) --no-print-directory lane-test LANE_TEST_RTL=$(GRADE_SRC)/rtl LANE_TEST_DIR=$(GRADE_BUILD)/lane_test

@@ -8,8 +8,10 @@ cases:
 # the block's bench runs only the RTL default, so the lane units are also run
 # here at 96, 128 and 160 bits: random groups and header steps with flushes, and
 # back-to-back 61-bit groups that must go at one group per cycle
-LANE_TEST_DIR := build/lane_test
-LANE_TEST_FILES := tb/lane_fifo_model.sv tb/lane_tb.sv rtl/bit_window.sv rtl/component_lane.sv rtl/header_lane.sv
+# LANE_TEST_RTL names another RTL folder, such as the 150 MHz grade's
+LANE_TEST_DIR ?= build/lane_test
+LANE_TEST_RTL ?= rtl
+LANE_TEST_FILES = tb/lane_fifo_model.sv tb/lane_tb.sv $(addprefix $(LANE_TEST_RTL)/,bit_window.sv component_lane.sv header_lane.sv)
 
 .PHONY: lane-test
 lane-test:
