@@ -828,9 +828,12 @@ most 64 T + 63 bits after each group time's requests, and the bits of a
 substream's words in the request queue, the link FIFO, the write register, the
 SRAM FIFO, the reads in flight, the prefetch queue and the window never exceed
 it, because a consumed bit leaves the window before its report lowers the
-count. While the SRAM FIFO holds a word, the window holds at least
-WINDOW_BITS - 31 = 129 bits and the prefetch queue and the reads in flight at
-least 192 bits (the Bit window section), so the FIFO holds at most
+count. The count takes a group time's bits one cycle after the window shifts,
+so it still covers the window view of the cycle before (the window and the
+halves merged in that cycle). While the SRAM FIFO holds two words or more,
+that view holds at least WINDOW_BITS - 31 = 129 bits (the Bit window section),
+and the prefetch queue and the reads in flight hold at least six halves, 192
+bits, so the FIFO holds at most
 
    (64 T + 63 - 129 - 192) / 64, rounded down, = T - 5 words,
 
