@@ -35,6 +35,8 @@ include flow/flow.mk
 include tb/bench.mk
 include eco/stream_error/eco.mk
 include grade150/grade.mk
+-include grade150/flow.mk
+-include grade150/checks.mk
 -include proto/model.mk
 
 synth: $(SYNTH_NETLIST)

@@ -55,3 +55,85 @@ grade-xcheck: $(GRADE_SOURCES) $(GRADE_XCHECK_TB)
 .PHONY: grade-lane-test
 grade-lane-test: $(GRADE_SOURCES)
 	$(MAKE) --no-print-directory lane-test LANE_TEST_RTL=$(GRADE_SRC)/rtl LANE_TEST_DIR=$(GRADE_BUILD)/lane_test
+
+# the grade's final layout and netlist
+# the layout targets are in grade150/flow.mk
+GRADE_FINAL_DIR := $(GRADE_BUILD)/layout/final
+GRADE_FINAL_DEF := $(GRADE_FINAL_DIR)/$(DESIGN).def
+GRADE_FINAL_GDS := $(GRADE_FINAL_DIR)/$(DESIGN).gds
+GRADE_FINAL_NETLIST := $(GRADE_FINAL_DIR)/$(DESIGN)_final.v
+GRADE_PLACED_NETLIST := $(GRADE_BUILD)/layout/check_placed/$(DESIGN)_placed.v
+
+.PHONY: grade-netlist
+grade-netlist: $(GRADE_FINAL_NETLIST)
+$(GRADE_FINAL_NETLIST): $(GRADE_FINAL_GDS)
+	STAGE_INPUT=$(GRADE_FINAL_DIR)/$(DESIGN).odb STAGE_OUTPUT=$(GRADE_FINAL_DIR) NETLIST_OUT=$@ SRAM_MASTER=$(GRADE_SRAM) \
+	    $(PNR) -exit flow/write_netlist.tcl > $(GRADE_FINAL_DIR)/write_netlist.log 2>&1
+
+# the grade's own checks
+# these take the built netlist and layout as they stand, so that a planted
+# fault is checked without a rebuild; grade-checks builds them first
+GRADE_EQCHECK_NETLIST ?= $(GRADE_FINAL_NETLIST)
+GRADE_SCAN_SHIFT_NETLIST ?= $(GRADE_FINAL_NETLIST)
+GRADE_PIN_ABSTRACT ?= $(ECO_VIEWS_DIR)/$(DESIGN).lef
+.PHONY: grade-eqcheck grade-scan-shift grade-checks-routed grade-crossing-bounds grade-sram-pins grade-checks
+
+grade-eqcheck:
+	$(MAKE) --no-print-directory -o $(GRADE_EQCHECK_NETLIST) eqcheck EQCHECK_NETLIST=$(GRADE_EQCHECK_NETLIST) \
+	    EQCHECK_HINTS=$(GRADE_SYNTH_DIR)/stages EQCHECK_DIR=$(shell readlink -f build)/grade150/eqcheck \
+	    RTL_FILES="$(GRADE_RTL_FILES)" SRAM_MASTER=$(GRADE_SRAM)
+
+grade-scan-shift:
+	$(MAKE) --no-print-directory -o $(GRADE_SCAN_SHIFT_NETLIST) scan-shift SCAN_SHIFT_NETLIST=$(GRADE_SCAN_SHIFT_NETLIST) \
+	    SCAN_SHIFT_DIR=$(GRADE_BUILD)/scan_shift SRAM_MASTER=$(GRADE_SRAM)
+
+# every max-delay bound one period of its capturing clock, in both modes
+grade-crossing-bounds:
+	@mkdir -p $(GRADE_BUILD)/bounds
+	status=0; \
+	for mode in func shift; do \
+	    BOUNDS_NETLIST=$(GRADE_EQCHECK_NETLIST) BOUNDS_SDC=$(GRADE_DIR)/constraints/$(DESIGN)_$$mode.sdc SRAM_MASTER=$(GRADE_SRAM) \
+	    BOUNDS_REPORT=$(GRADE_BUILD)/bounds/$$mode.rpt $(STA) -no_init -no_splash -exit checks/crossing_bounds.tcl \
+	        > $(GRADE_BUILD)/bounds/$$mode.log 2>&1 || status=1; \
+	    echo "$$mode: $$(tail -1 $(GRADE_BUILD)/bounds/$$mode.log)"; \
+	done; \
+	exit $$status
+
+grade-sram-pins:
+	$(PYTHON_EXE) checks/sram_pins.py $(GRADE_FINAL_DEF) --master $(GRADE_SRAM)
+
+grade-checks-routed:
+	export SRAM_MASTER=$(GRADE_SRAM); status=0; \
+	$(PYTHON_EXE) checks/padding.py $(GRADE_FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/reserved_tracks.py $(GRADE_FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/clock_trunks.py $(GRADE_FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/floorplan.py --floorplan $(GRADE_BUILD)/layout/floorplan/floorplan.def $(GRADE_FINAL_DEF) || status=1; \
+	$(PYTHON_EXE) checks/pins.py $(GRADE_FINAL_DEF) $(GRADE_PIN_ABSTRACT) || status=1; \
+	$(MAKE) --no-print-directory grade-sram-pins || status=1; \
+	$(MAKE) --no-print-directory grade-crossing-bounds || status=1; \
+	SKEW_DB=$(GRADE_FINAL_DIR)/$(DESIGN).odb SKEW_SDC=$(GRADE_DIR)/constraints/$(DESIGN)_func.sdc \
+	    $(PNR) -exit checks/clock_skew.tcl > $(GRADE_BUILD)/clock_skew.log 2>&1 || status=1; \
+	grep '^clock_skew\|^  ' $(GRADE_BUILD)/clock_skew.log; \
+	exit $$status
+
+grade-checks: grade-netlist
+	status=0; \
+	$(MAKE) --no-print-directory grade-checks-routed || status=1; \
+	$(MAKE) --no-print-directory grade-scan-shift || status=1; \
+	$(MAKE) --no-print-directory grade-xcheck || status=1; \
+	$(MAKE) --no-print-directory grade-lane-test || status=1; \
+	$(MAKE) --no-print-directory grade-eqcheck || status=1; \
+	exit $$status
+
+# hand-off views of release 1.2
+GRADE_VIEWS_DIR := $(GRADE_BUILD)/views
+.PHONY: grade-views grade-power-sources
+grade-views: $(GRADE_FINAL_GDS)
+	SRAM_MASTER=$(GRADE_SRAM) $(MAKE) --no-print-directory -o $(GRADE_FINAL_GDS) views FINAL_DIR=$(GRADE_FINAL_DIR) \
+	    VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_SDC_DIR=$(GRADE_DIR)/constraints READBACK_DIR=$(GRADE_BUILD)/readback \
+	    SRAM_MASTER=$(GRADE_SRAM)
+
+# IR-drop feed points of the grade's layout
+grade-power-sources: $(GRADE_FINAL_GDS)
+	$(PYTHON_EXE) flow/power_sources.py $(GRADE_FINAL_DEF) signoff/$(GRADE).power.toml
+	@git diff --quiet -- signoff/$(GRADE).power.toml || echo "note: the feed points changed; commit signoff/$(GRADE).power.toml"
