@@ -5,6 +5,9 @@
 # either limit and 2 when a domain has no sinks.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+    set sram_master $::env(SRAM_MASTER)
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 read_db $::env(SKEW_DB)

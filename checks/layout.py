@@ -11,7 +11,7 @@ def kit_lefs():
     return [
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", os.environ.get("SRAM_MASTER", "RM_IHPSG13_2P_512x32_c2_bm_bist") + ".lef"),
     ]
 
 

@@ -9,6 +9,9 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 FLOW_SETUP := flow/setup.tcl
+# a grade with its own floorplan names the script and any file it reads
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_FILES ?=
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
 SWAP_DB := $(FLOW_BUILD)/scan/scan_swap.odb
 PDN_DB := $(FLOW_BUILD)/pdn/pdn.odb
@@ -40,9 +43,10 @@ eco: $(ECO_DB)
 # content stamps
 # a stamp is rewritten only when the content of its inputs changes, so a stage
 # whose inputs were only touched is not run again
+# STAMP_SETTINGS, where a stage has one, adds settings that reach it from make
 define write_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(if $(STAMP_SETTINGS),echo '$(STAMP_SETTINGS)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -55,10 +59,10 @@ define run_stage
 	    || (tail -20 $(@D)/$(notdir $(basename $@)).log; exit 1)
 endef
 
-$(FLOW_BUILD)/floorplan/inputs.sha256: $(FLOW_SETUP) flow/floorplan.tcl $(DESIGN_NETLIST) FORCE
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(FLOW_SETUP) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_FILES) $(DESIGN_NETLIST) FORCE
 	$(write_stamp)
 $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan/inputs.sha256
-	$(call run_stage,,flow/floorplan.tcl)
+	$(call run_stage,,$(FLOORPLAN_SCRIPT))
 
 $(FLOW_BUILD)/scan/swap_inputs.sha256: $(FLOW_SETUP) flow/scan_swap.tcl $(FLOORPLAN_DB) FORCE
 	$(write_stamp)
@@ -80,6 +84,10 @@ $(FLOW_BUILD)/scan/stitch_inputs.sha256: $(FLOW_SETUP) flow/scan_stitch.tcl $(GP
 $(STITCH_DB): $(FLOW_BUILD)/scan/stitch_inputs.sha256
 	$(call run_stage,$(GPL1_DB),flow/scan_stitch.tcl)
 
+# global placement density; empty keeps the placement script's own
+PLACE_DENSITY ?=
+export PLACE_DENSITY
+$(FLOW_BUILD)/place/place_inputs.sha256: STAMP_SETTINGS = $(if $(PLACE_DENSITY),density $(PLACE_DENSITY))
 $(FLOW_BUILD)/place/place_inputs.sha256: $(FLOW_SETUP) flow/place.tcl $(STITCH_DB) $(DESIGN_SDC) FORCE
 	$(write_stamp)
 $(PLACE_DB): $(FLOW_BUILD)/place/place_inputs.sha256

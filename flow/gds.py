@@ -10,7 +10,7 @@ import sys
 import pya
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
-sram = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+sram = os.environ.get("SRAM_MASTER", "RM_IHPSG13_2P_512x32_c2_bm_bist")
 lef_files = [
     os.path.join(kit, "libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"),
     os.path.join(kit, "libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"),

@@ -1,8 +1,12 @@
 # runs in openroad, which reads the layout only as DEF
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+    set sram_master $::env(SRAM_MASTER)
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_def $::env(IMAGE_DEF)
 
 # view

@@ -13,8 +13,13 @@ set_wire_rc -clock -layer Metal5
 buffer_ports
 
 # global placement
+# a build may set its own density through PLACE_DENSITY
+set density 0.60
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    set density $::env(PLACE_DENSITY)
+}
 pad_wide_cells
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 write_checkpoint place_global
 

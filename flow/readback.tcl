@@ -1,5 +1,9 @@
 # runs in sta on the hand-off files alone, one mode and corner a session
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+    set sram_master $::env(SRAM_MASTER)
+}
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
@@ -11,7 +15,7 @@ set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 sta::redirect_string_begin
 set failed [catch {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
+    read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
     read_verilog $views/vdcm_edec.v
     link_design vdcm_edec
     read_spef $views/vdcm_edec_$corner.spef
@@ -136,7 +140,7 @@ if {$mode eq "func"} {
         set groups [dict create "$interface registers" {} SRAMs {}]
         foreach pin [all_registers -clock $clock -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell ref_name] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+            if {[get_property $cell ref_name] eq $sram_master} {
                 dict lappend groups SRAMs $pin
             } elseif {[get_full_name $cell] in $cells} {
                 dict lappend groups "$interface registers" $pin

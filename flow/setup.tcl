@@ -2,6 +2,9 @@ set_thread_count 8
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+    set sram_master $::env(SRAM_MASTER)
+}
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef

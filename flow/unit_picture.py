@@ -49,7 +49,7 @@ BUFFER_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "max_length", "
 LOGIC_NAME = re.compile(r"^(_\d+_|remap\d+)$")
 FILLER_PREFIXES = ("FILLER", "sg13g2_fill_", "sg13g2_decap_")
 
-SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM_MASTER = os.environ.get("SRAM_MASTER", "RM_IHPSG13_2P_512x32_c2_bm_bist")
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
@@ -344,7 +344,7 @@ def draw(design, sizes, unit, outputs):
 def kit_lefs():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     return [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-            os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")]
+            os.path.join(kit, "sg13g2_sram", "lef", SRAM_MASTER + ".lef")]
 
 
 def main():

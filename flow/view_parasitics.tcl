@@ -3,9 +3,13 @@
 # database holds a tenth of them, and its own extraction gave 2% more
 # capacitance than the sign-off run's, so the views are extracted here
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+    set sram_master $::env(SRAM_MASTER)
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_def $::env(VIEW_DEF)
 
 # parasitics

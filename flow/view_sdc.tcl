@@ -1,8 +1,12 @@
 # runs in openroad, which reads the layout only as DEF
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+    set sram_master $::env(SRAM_MASTER)
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_def $::env(VIEW_DEF)
 
 # one mode and corner a session, since the register nearest the mean clock
@@ -13,7 +17,7 @@ set corner $::env(VIEW_CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
+read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
 read_spef $::env(VIEW_SPEF)
 
 # constraint lines
