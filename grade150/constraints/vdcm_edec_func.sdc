@@ -75,8 +75,12 @@ set_output_delay {*}$cfg_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # each reset is asserted asynchronously and released through a synchronizer in its own domain,
-# so the paths from the ports keep a bound of one core period and no removal check
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_cfg_n}]
+# so the paths from the ports keep a bound of one period of the clock that captures them and no
+# removal check
+set reset_ports [get_ports {rst_core_n rst_link_n rst_cfg_n}]
+foreach clock {clk_core clk_link clk_cfg} {
+    set_max_delay [get_property [get_clocks $clock] period] -ignore_clock_latency -from $reset_ports -to [get_clocks $clock]
+}
+set_false_path -hold -from $reset_ports
 
 source [file join [file dirname [info script]] vdcm_edec_crossings.sdc]
