@@ -1,7 +1,9 @@
 # every max-delay bound must be one period of the clock that captures its
-# endpoint. the timer reports each bounded path with its max_delay value and
-# its endpoint's clock; the check reads both and exits 1 on any other value,
-# and 2 when it finds no bounded path.
+# endpoint, or, for a Gray pointer into a synchronizer, the shorter of the
+# launching and capturing periods, so that the skew between its bits stays
+# under one step. the timer reports each bounded path with its max_delay value
+# and its start and end clocks; the check reads them and exits 1 on any other
+# value, and 2 when it finds no bounded path.
 # BOUNDS_NETLIST, BOUNDS_SDC and SRAM_MASTER name the inputs, BOUNDS_REPORT the
 # path report it writes
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,18 +27,28 @@ report_checks -path_group {{path delay}} -group_path_count 100000 -endpoint_path
 # capturing clock, so it is listed and left out of the judgement
 set file [open $report]
 set endpoint ""
+set launch ""
 set clock ""
 set internal 0
+set reading ""
 set paths 0
 set unjudged 0
 set faults 0
 while {[gets $file line] >= 0} {
-    if {[regexp {^Endpoint: (\S+)} $line -> name]} {
+    if {[regexp {^Startpoint: (\S+)} $line -> name]} {
+        set launch ""
+        set reading start
+    } elseif {[regexp {^Endpoint: (\S+)} $line -> name]} {
+        set reading end
         set endpoint $name
         set clock ""
         set internal [string match "*internal path endpoint*" $line]
-    } elseif {[regexp {clocked by (\S+)\)} $line -> name] && $endpoint ne "" && $clock eq ""} {
-        set clock $name
+    } elseif {[regexp {clocked by (\S+)\)} $line -> name]} {
+        if {$reading eq "start" && $launch eq ""} {
+            set launch $name
+        } elseif {$reading eq "end" && $endpoint ne "" && $clock eq ""} {
+            set clock $name
+        }
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+[-0-9.]+\s+max_delay$} $line -> bound]} {
         incr paths
         if {$internal} {
@@ -45,10 +57,16 @@ while {[gets $file line] >= 0} {
         } elseif {$clock eq "" || ![dict exists $periods $clock]} {
             puts "crossing bound: $endpoint has a bound of $bound ns and no capturing clock"
             incr faults
-        } elseif {abs($bound - [dict get $periods $clock]) > 0.0015} {
-            puts [format "crossing bound: %s is bounded at %s ns, the period of its clock %s is %.3f ns" \
-                $endpoint $bound $clock [dict get $periods $clock]]
-            incr faults
+        } else {
+            set expected [dict get $periods $clock]
+            if {[string match "*_gray*" $endpoint] && [dict exists $periods $launch]} {
+                set expected [expr {min($expected, [dict get $periods $launch])}]
+            }
+            if {abs($bound - $expected) > 0.0015} {
+                puts [format "crossing bound: %s is bounded at %s ns, not at %.3f ns (clocks %s to %s)" \
+                    $endpoint $bound $expected $launch $clock]
+                incr faults
+            }
         }
         set endpoint ""
     }

@@ -8,11 +8,10 @@ set cfg_period [get_property [get_clocks clk_cfg] period]
 # a Gray pointer changes one bit per write or read, so a bound under the period at which it
 # changes also keeps the skew between its bits under one step. the write pointer changes at
 # the link clock and is captured at the faster core clock. the read pointer changes at the
-# core clock and is captured at the link clock, so its bound of one link period is longer
-# than a core period and its wires beside the synchronizer must stay short
+# core clock and is captured at the slower link clock, so it takes the shorter core period
 set_max_delay $core_period -ignore_clock_latency -from [get_cells u_link_fifo.wr_gray*] -to [get_pins u_link_fifo.u_sync_wr_gray.sync_q1*/D]
 set_false_path -hold -from [get_cells u_link_fifo.wr_gray*] -to [get_pins u_link_fifo.u_sync_wr_gray.sync_q1*/D]
-set_max_delay $link_period -ignore_clock_latency -from [get_cells u_link_fifo.rd_gray*] -to [get_pins u_link_fifo.u_sync_rd_gray.sync_q1*/D]
+set_max_delay [expr {min($core_period, $link_period)}] -ignore_clock_latency -from [get_cells u_link_fifo.rd_gray*] -to [get_pins u_link_fifo.u_sync_rd_gray.sync_q1*/D]
 set_false_path -hold -from [get_cells u_link_fifo.rd_gray*] -to [get_pins u_link_fifo.u_sync_rd_gray.sync_q1*/D]
 
 # single-bit handshakes and status enter through the first stage of a two-flop synchronizer
