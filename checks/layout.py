@@ -6,13 +6,17 @@ import re
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
+# the SRAMs of release 1.0 and of the 150 MHz grade, unless SRAM_MASTER names one
+SRAM_MASTERS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
+
+
 def kit_lefs():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    masters = [os.environ["SRAM_MASTER"]] if os.environ.get("SRAM_MASTER") else SRAM_MASTERS
     return [
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", os.environ.get("SRAM_MASTER", "RM_IHPSG13_2P_512x32_c2_bm_bist") + ".lef"),
-    ]
+    ] + [os.path.join(kit, "sg13g2_sram", "lef", master + ".lef") for master in masters]
 
 
 def statements(text):
