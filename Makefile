@@ -62,18 +62,40 @@ flow-check: $(PLACE_DB)
 	grep -E 'findings|macros:|supply faults|FLOW CHECK' $(FLOW_CHECK_DIR)/check.log
 
 # continuous integration
-# the function checks with mutants and coverage, of release 1.0 and of the
-# patched sources of release 1.1, the flow through placement
-# with its checks, equivalence of the placed netlist, the early sign-off run on
-# the placed DEF, and the four-state, lane and scan shift checks
+# release 1.0 and the patched sources of release 1.1 on one side, and the
+# 150 MHz grade on the other, side by side: the function checks with mutants
+# and coverage, the flow through placement with its checks, equivalence of the
+# placed netlist, the early sign-off run on the placed DEF, and the four-state,
+# lane and scan shift checks. the patched and the grade's sources are written
+# first, so that the two sides never write the same stamp
+.PHONY: ci-releases ci-grade
 ci:
+	$(MAKE) --no-print-directory eco-sources grade-sources
+	@mkdir -p build/ci
+	status=0; \
+	$(MAKE) --no-print-directory ci-releases > build/ci/releases.log 2>&1 & releases=$$!; \
+	$(MAKE) --no-print-directory ci-grade > build/ci/grade.log 2>&1 & grade=$$!; \
+	wait $$releases || { status=1; echo "releases: FAIL"; }; \
+	wait $$grade || { status=1; echo "grade: FAIL"; }; \
+	tail -n 25 build/ci/releases.log build/ci/grade.log; \
+	exit $$status
+
+ci-releases:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) eco-sources
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
 	$(MAKE) place flow-check checks-placed
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out build/signoff/early_place
 	$(MAKE) xcheck lane-test scan-shift
+
+ci-grade:
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150
+	$(MAKE) grade-flow-check grade-checks-placed
+	$(MAKE) grade-eqcheck GRADE_EQCHECK_NETLIST=$(GRADE_PLACED_NETLIST)
+	$(MAKE) grade-crossing-bounds GRADE_EQCHECK_NETLIST=$(GRADE_PLACED_NETLIST)
+	signoff run signoff/$(GRADE).toml --early $(GRADE_BUILD)/layout/place/place.def --out build/signoff/early_150
+	$(MAKE) grade-xcheck grade-lane-test grade-scan-shift GRADE_SCAN_SHIFT_NETLIST=$(GRADE_PLACED_NETLIST)
+	$(MAKE) grade-occupancy GRADE_MODELS=build/signoff/ci_150/bench/models.sv
 
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS and release 1.1 by its

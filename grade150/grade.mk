@@ -111,10 +111,15 @@ grade-checks-routed:
 	$(PYTHON_EXE) checks/pins.py $(GRADE_FINAL_DEF) $(GRADE_PIN_ABSTRACT) || status=1; \
 	$(MAKE) --no-print-directory grade-sram-pins || status=1; \
 	$(MAKE) --no-print-directory grade-crossing-bounds || status=1; \
-	SKEW_DB=$(GRADE_FINAL_DIR)/$(DESIGN).odb SKEW_SDC=$(GRADE_DIR)/constraints/$(DESIGN)_func.sdc \
-	    $(PNR) -exit checks/clock_skew.tcl > $(GRADE_BUILD)/clock_skew.log 2>&1 || status=1; \
-	grep '^clock_skew\|^  ' $(GRADE_BUILD)/clock_skew.log; \
+	$(MAKE) --no-print-directory grade-clock-skew || status=1; \
 	exit $$status
+
+# skew and insertion delay per clock at the slow corner, on extracted wires
+.PHONY: grade-clock-skew
+grade-clock-skew:
+	SKEW_DB=$(GRADE_FINAL_DIR)/$(DESIGN).odb SKEW_SDC=$(GRADE_DIR)/constraints/$(DESIGN)_func.sdc SRAM_MASTER=$(GRADE_SRAM) \
+	    $(PNR) -exit checks/clock_skew.tcl > $(GRADE_BUILD)/clock_skew.log 2>&1; status=$$?; \
+	grep '^clock_skew\|^  ' $(GRADE_BUILD)/clock_skew.log; exit $$status
 
 grade-checks: grade-netlist
 	status=0; \
@@ -137,3 +142,11 @@ grade-views: $(GRADE_FINAL_GDS)
 grade-power-sources: $(GRADE_FINAL_GDS)
 	$(PYTHON_EXE) flow/power_sources.py $(GRADE_FINAL_DEF) signoff/$(GRADE).power.toml
 	@git diff --quiet -- signoff/$(GRADE).power.toml || echo "note: the feed points changed; commit signoff/$(GRADE).power.toml"
+
+# checks of the grade's placed design, as make ci runs them
+.PHONY: grade-flow-check grade-checks-placed
+grade-flow-check: grade-place
+	$(GRADE_FLOW) flow-check $(GRADE_FLOW_OPTIONS) FLOW_CHECK_DIR=$(GRADE_BUILD)/layout/check_placed FUNC_SDC=$(GRADE_FUNC_SDC)
+
+grade-checks-placed: grade-place
+	$(GRADE_FLOW) checks-placed $(GRADE_FLOW_OPTIONS)

@@ -138,3 +138,83 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; in the RTL scan_out is tied low and scan_in is unread"
+
+# planted faults
+# release 1.0's, on the grade's layout, and three of the grade's own: a
+# crossing bound left at release 1.1's core period, an SRAM read enable driven
+# by the read decision, and a moved pin
+[[fault]]
+name = "trunk_on_metal3"
+build = "python3 tests/faults/trunk_on_metal3.py build/grade150/layout/final/vdcm_edec.def"
+command = "python3 checks/clock_trunks.py build/grade150/layout/final/vdcm_edec.def"
+says = "by layer Metal3 1"
+release = true
+
+[[fault]]
+name = "padding_neighbour"
+build = "python3 tests/faults/padding_neighbour.py build/grade150/layout/final/vdcm_edec.def"
+command = "python3 checks/padding.py build/grade150/layout/final/vdcm_edec.def"
+says = "no free site on the right"
+release = true
+
+[[fault]]
+name = "reserved_track_wire"
+build = "python3 tests/faults/reserved_track_wire.py build/grade150/layout/final/vdcm_edec.def"
+command = "python3 checks/reserved_tracks.py build/grade150/layout/final/vdcm_edec.def"
+says = "near the reserved track"
+release = true
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "make --no-print-directory -f tests/faults/faults.mk weak-clock-buffer FAULT_DB=build/grade150/layout/final/vdcm_edec.odb"
+command = "make --no-print-directory grade-clock-skew"
+says = "over the limit"
+needs = ["build/grade150/layout/final/vdcm_edec.odb"]
+release = true
+
+[[fault]]
+name = "scan_swapped"
+build = "python3 tests/faults/scan_swapped.py build/grade150/layout/final/vdcm_edec_final.v"
+command = "make --no-print-directory grade-scan-shift"
+says = "SCAN TRACE FAIL"
+needs = ["build/grade150/layout/final/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/grade150/layout/final/vdcm_edec_final.v"
+command = "make --no-print-directory grade-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/grade150/layout/final/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "abstract_closed_track"
+build = "python3 tests/faults/abstract_closed_track.py build/grade150/views/vdcm_edec.lef"
+command = "python3 checks/abstract.py build/grade150/views/vdcm_edec.lef build/grade150/layout/final/vdcm_edec.def"
+says = "reserved Metal5 tracks from y"
+needs = ["build/grade150/layout/final/vdcm_edec.def", "build/grade150/views/vdcm_edec.lef"]
+release = true
+
+[[fault]]
+name = "crossing_old_period"
+build = "python3 tests/faults/crossing_old_period.py grade150/constraints/vdcm_edec_crossings.sdc"
+command = "make --no-print-directory grade-crossing-bounds"
+says = "is bounded at 8.695 ns"
+needs = ["build/grade150/layout/final/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "read_enable_from_decision"
+build = "python3 tests/faults/eco_rewire.py build/grade150/layout/final/vdcm_edec.def u_fifo0.u_sram_lo.u_macro B_MEN 'u_fifo0.read_issued$_DFF_PP0_' D"
+command = "python3 checks/sram_pins.py build/grade150/layout/final/vdcm_edec.def"
+says = "B_MEN: driven through logic"
+release = true
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/grade150/layout/final/vdcm_edec.def"
+command = "python3 checks/pins.py build/grade150/layout/final/vdcm_edec.def build/eco/stream_error/views/vdcm_edec.lef"
+says = "pin out_valid:"
+needs = ["build/eco/stream_error/views/vdcm_edec.lef"]
+release = true
