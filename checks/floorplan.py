@@ -5,12 +5,17 @@ Each rule below adds its faults to one count, which is printed with the
 faults. The starting utilization is read from the floorplan checkpoint, since
 scan, repair and the clock tree add cells after it. Its tolerance is 0.5 of
 a point, which covers the snapping of the outline to whole rows and sites.
+
+The targets are release 1.0's unless options give others. A grade with its
+own floorplan can also pass them in FLOORPLAN_TARGETS, which is read ahead of
+the command line, so that the flow's own check rules run unchanged.
 """
 
 import argparse
 import glob
 import os
 import re
+import shlex
 import sys
 
 from layout import Def, Lef, component_box, kit_lefs
@@ -18,6 +23,8 @@ from layout import Def, Lef, component_box, kit_lefs
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 0.5
 ASPECT = 1.5
+CHANNEL = (100.0, 140.0)
+BACK_GAP = (16.0, 24.0)
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 ROUTING_LAYERS = SIGNAL_LAYERS + ("TopMetal1", "TopMetal2")
 CHAINS = {"core": [0, 1, 2, 3, 4, 5], "link": [6], "cfg": [7]}
@@ -45,7 +52,7 @@ def keep_out_box(design):
     return max(corner, key=lambda box: (box[2] - box[0]) * (box[3] - box[1])) if corner else None
 
 
-def check_utilization(floorplan, lef, faults):
+def check_utilization(floorplan, lef, target, faults):
     units = floorplan.units
     rows = floorplan.rows
     core = (min(row["x"] for row in rows), min(row["y"] for row in rows),
@@ -64,8 +71,8 @@ def check_utilization(floorplan, lef, faults):
     usable = (core[2] - core[0]) * (core[3] - core[1]) - keep_area
     utilization = 100.0 * area / usable
     print("floorplan: starting utilization %.2f%% (cells and macros over the core less the keep-out)" % utilization)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.add("starting utilization %.2f%%, target %.1f%% +- %.1f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        faults.add("starting utilization %.2f%%, target %.1f%% +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE))
 
 
 def check_outline(design, faults):
@@ -151,7 +158,7 @@ def check_pins(design, faults):
     print("floorplan: %d signal pin shapes checked" % counted)
 
 
-def check_macros(design, lef, faults):
+def check_macros(design, lef, gap_ranges, faults):
     units = design.units
     macros = {}
     for name, component in design.components.items():
@@ -183,10 +190,9 @@ def check_macros(design, lef, faults):
             faults.add("the %s column is not aligned" % half)
     gaps = [(macros[(row, "lo")][2][1] - macros[(row + 1, "lo")][2][3]) / units for row in range(3)]
     print("floorplan: channel A %.1f um, back-to-back gap %.1f um, channel B %.1f um" % tuple(gaps))
-    for label, gap, low, high in (("channel A", gaps[0], 100, 140), ("rows 1 and 2", gaps[1], 16, 24),
-                                  ("channel B", gaps[2], 100, 140)):
+    for label, gap, (low, high) in zip(("channel A", "rows 1 and 2", "channel B"), gaps, gap_ranges):
         if not low <= gap <= high:
-            faults.add("%s is %.1f um, not %d to %d" % (label, gap, low, high))
+            faults.add("%s is %.1f um, not %g to %g" % (label, gap, low, high))
 
 
 def check_scan(design, lef, faults):
@@ -297,16 +303,23 @@ def main():
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--list", type=int, default=20, help="faults to print")
-    args = parser.parse_args()
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization, percent")
+    parser.add_argument("--channel-a", type=float, nargs=2, default=CHANNEL, metavar=("LOW", "HIGH"),
+                        help="height of channel A between rows 0 and 1, um")
+    parser.add_argument("--back-gap", type=float, nargs=2, default=BACK_GAP, metavar=("LOW", "HIGH"),
+                        help="gap between the back-to-back rows 1 and 2, um")
+    parser.add_argument("--channel-b", type=float, nargs=2, default=CHANNEL, metavar=("LOW", "HIGH"),
+                        help="height of channel B between rows 2 and 3, um")
+    args = parser.parse_args(shlex.split(os.environ.get("FLOORPLAN_TARGETS", "")) + sys.argv[1:])
 
     lef = Lef(args.lef or kit_lefs())
     design = Def(args.def_file)
     faults = Faults()
-    check_utilization(Def(args.floorplan), lef, faults)
+    check_utilization(Def(args.floorplan), lef, args.utilization, faults)
     check_outline(design, faults)
     check_keep_out(design, lef, faults)
     check_pins(design, faults)
-    check_macros(design, lef, faults)
+    check_macros(design, lef, (args.channel_a, args.back_gap, args.channel_b), faults)
     check_scan(design, lef, faults)
     check_layers(design, lef, args.flow, faults)
 

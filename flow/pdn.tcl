@@ -77,6 +77,12 @@ foreach box $reserved_boxes {
     odb::dbObstruction_create $block $metal5 {*}$box
 }
 
+# a grade whose floorplan differs from release 1.0's can name a script that
+# draws release 1.0's supply pins, before the rails are thinned below
+if {[info exists ::env(SUPPLY_PIN_SCRIPT)] && $::env(SUPPLY_PIN_SCRIPT) ne ""} {
+    source $::env(SUPPLY_PIN_SCRIPT)
+}
+
 # DR-10: rails and reserved tracks
 # a rail stack lands on Metal5 with a pad 0.62 um high (TopVia1 cut 0.42 plus
 # 0.10 enclosure). a rail whose pad would come within spacing of a reserved

@@ -7,6 +7,24 @@ read_sdc $::env(DESIGN_SDC)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 
+# SRAM read data
+# a build that sets KEEP_READ_DATA keeps repair off the read data nets, so
+# that every read data pin reaches its register's input alone. on the 150 MHz
+# grade timing-driven placement had buffered up to ten of them, and the clock
+# tree stage's repair left two.
+if {[info exists ::env(KEEP_READ_DATA)] && $::env(KEEP_READ_DATA) ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 # port buffers
 # every switching port gets a buffer of its own, so that no register drives
 # the wire to a pin. clocks and the constant scan controls are left out.
