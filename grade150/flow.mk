@@ -10,7 +10,21 @@ GRADE_PLACE_DENSITY := 0.50
 GRADE_FLOW_OPTIONS = FLOW_BUILD=$(GRADE_LAYOUT) DESIGN_NETLIST=$(GRADE_SYNTH_NETLIST) DESIGN_SDC=$(GRADE_FUNC_SDC) \
     SRAM_MASTER=$(GRADE_SRAM) PLACE_DENSITY=$(GRADE_PLACE_DENSITY) FLOORPLAN_SCRIPT=$(GRADE_DIR)/flow/floorplan.tcl FLOORPLAN_FILES=$(GRADE_DIR)/flow/pins.tsv \
     -o $(GRADE_SYNTH_NETLIST)
-GRADE_FLOW = SRAM_MASTER=$(GRADE_SRAM) $(MAKE) --no-print-directory
+# the grid stage draws release 1.0's supply pins from the table, which is
+# hashed into the stage's input stamp with the script. placement keeps its
+# repair off the SRAM read data nets.
+GRADE_SUPPLY_PINS := $(GRADE_DIR)/flow/supply_pins.tcl
+GRADE_FLOW = SRAM_MASTER=$(GRADE_SRAM) SUPPLY_PIN_SCRIPT=$(GRADE_SUPPLY_PINS) KEEP_READ_DATA=1 $(MAKE) --no-print-directory
+$(GRADE_LAYOUT)/pdn/inputs.sha256: $(GRADE_SUPPLY_PINS) $(GRADE_DIR)/flow/supply_pins.tsv
+
+# floorplan targets
+# the frozen outline holds the eight 256x32 macros (702.83 x 137.0 um) and
+# release 1.0's frozen cell area of 458,738 um2, which the floorplan script
+# gives as 38.4% of the core less the keep-out. the channels are the script's
+# 355 and 390 um, and the rows snap up to whole rows, so each takes the
+# release's 20 um either side.
+GRADE_FLOORPLAN_TARGETS := --utilization 38.4 --channel-a 335 375 --channel-b 370 410
+grade-checks-placed grade-checks-routed: export FLOORPLAN_TARGETS = $(GRADE_FLOORPLAN_TARGETS)
 
 .PHONY: grade-floorplan grade-place grade-cts grade-route grade-final grade-pins grade-pin-table
 
@@ -37,6 +51,8 @@ GRADE_PIN_REFERENCE ?= $(BUILD)/floorplan/floorplan.def
 grade-pins: grade-floorplan
 	$(PYTHON_EXE) checks/pins.py $(GRADE_LAYOUT)/floorplan/floorplan.def $(GRADE_PIN_REFERENCE)
 
-# the pin table is rewritten only by hand, from release 1.0's floorplan
+# the pin tables are rewritten only by hand, from release 1.0's floorplan and
+# grid
 grade-pin-table:
 	$(PYTHON_EXE) $(GRADE_DIR)/flow/pin_table.py $(BUILD)/floorplan/floorplan.def -o $(GRADE_DIR)/flow/pins.tsv
+	$(PYTHON_EXE) $(GRADE_DIR)/flow/pin_table.py --supply $(BUILD)/pdn/pdn.def -o $(GRADE_DIR)/flow/supply_pins.tsv

@@ -179,21 +179,6 @@ foreach inst $macros {
     $inst setPlacementStatus FIRM
 }
 
-# column gap
-# the only way north and south inside the macro block on Metal1 to Metal4,
-# kept free of cells by soft blockages beside the macros
-set gap_west [expr {round(($column_x(lo) + $macro_width) * $dbu)}]
-set gap_east [expr {round($column_x(hi) * $dbu)}]
-set beside_macros [list \
-    $row_y(3) [expr {$row_y(3) + $macro_height}] \
-    $row_y(2) [expr {$row_y(1) + $macro_height}] \
-    $row_y(0) [expr {$row_y(0) + $macro_height}]]
-foreach {low high} $beside_macros {
-    set blockage [odb::dbBlockage_create $block $gap_west [expr {round($low * $dbu)}] \
-        $gap_east [expr {round($high * $dbu)}]]
-    $blockage setSoft
-}
-
 # east corridor
 # beside the back-to-back rows 1 and 2, the strip between the macro block and
 # the east edge carries the header window's and lane 1's buses down to the
@@ -210,6 +195,20 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < $gap_high && [$box yMax] > $gap_low \
             && [$box xMax] > $column_x(lo) * $dbu && [$box xMin] < $macro_east * $dbu} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# column gap
+# the only way north and south inside the macro block on Metal1 to Metal4,
+# so it has no rows beside the macros. rails there would also make the grid
+# script draw a TopMetal1 strap of the missing net into the gap, which is not
+# one of the block's supply pins.
+set gap_west [expr {round(($column_x(lo) + $macro_width) * $dbu)}]
+set gap_east [expr {round($column_x(hi) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east} {
         odb::dbRow_destroy $row
     }
 }
