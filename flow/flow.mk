@@ -4,6 +4,8 @@
 
 DESIGN_NETLIST ?= build/vdcm_edec/synth/vdcm_edec.v
 DESIGN_SDC ?= constraints/vdcm_edec_func.sdc
+# the mode's constraints source the crossings file beside them, so stages hash both
+DESIGN_SDC_FILES = $(DESIGN_SDC) $(wildcard $(dir $(DESIGN_SDC))*_crossings.sdc)
 FLOW_BUILD ?= build/vdcm_edec
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
@@ -87,18 +89,18 @@ $(STITCH_DB): $(FLOW_BUILD)/scan/stitch_inputs.sha256
 # global placement density; empty keeps the placement script's own
 PLACE_DENSITY ?=
 export PLACE_DENSITY
-$(FLOW_BUILD)/place/place_inputs.sha256: STAMP_SETTINGS = $(if $(PLACE_DENSITY),density $(PLACE_DENSITY))
-$(FLOW_BUILD)/place/place_inputs.sha256: $(FLOW_SETUP) flow/place.tcl $(STITCH_DB) $(DESIGN_SDC) FORCE
+$(FLOW_BUILD)/place/place_inputs.sha256: STAMP_SETTINGS = $(if $(PLACE_DENSITY),density $(PLACE_DENSITY))$(if $(KEEP_READ_DATA), keep read data)
+$(FLOW_BUILD)/place/place_inputs.sha256: $(FLOW_SETUP) flow/place.tcl $(STITCH_DB) $(DESIGN_SDC_FILES) FORCE
 	$(write_stamp)
 $(PLACE_DB): $(FLOW_BUILD)/place/place_inputs.sha256
 	$(call run_stage,$(STITCH_DB),flow/place.tcl)
 
-$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/cts.tcl $(PNR_HOOKS) $(PLACE_DB) $(DESIGN_SDC) FORCE
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/cts.tcl $(PNR_HOOKS) $(PLACE_DB) $(DESIGN_SDC_FILES) FORCE
 	$(write_stamp)
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
 	$(call run_stage,$(PLACE_DB),flow/cts.tcl)
 
-$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/route.tcl flow/trunk_access.tcl $(PNR_HOOKS) $(CTS_DB) $(DESIGN_SDC) FORCE
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/route.tcl flow/trunk_access.tcl $(PNR_HOOKS) $(CTS_DB) $(DESIGN_SDC_FILES) FORCE
 	$(write_stamp)
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_stage,$(CTS_DB),flow/route.tcl)
