@@ -22,6 +22,13 @@ estimate_parasitics -placement
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
     sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set root_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# a build may narrow the tree cells through TREE_CELLS. the inverters' A and Y
+# pins share the same columns or stand within 0.3 um (sg13g2_inv_4: A 0.48 to
+# 2.00, Y 0.78 to 2.54), so on a denser tree two via stacks can meet one
+# track as the buffers' do
+if {[info exists ::env(TREE_CELLS)] && $::env(TREE_CELLS) ne ""} {
+    set tree_cells $::env(TREE_CELLS)
+}
 
 # clock trees
 # the kit's fanout limit of 8 holds for clock nets too, so no cluster is larger.

@@ -95,6 +95,10 @@ $(FLOW_BUILD)/place/place_inputs.sha256: $(FLOW_SETUP) flow/place.tcl $(STITCH_D
 $(PLACE_DB): $(FLOW_BUILD)/place/place_inputs.sha256
 	$(call run_stage,$(STITCH_DB),flow/place.tcl)
 
+# tree cells; empty keeps the clock tree script's own
+TREE_CELLS ?=
+export TREE_CELLS
+$(FLOW_BUILD)/cts/inputs.sha256: STAMP_SETTINGS = $(if $(TREE_CELLS),tree cells $(TREE_CELLS))
 $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_SETUP) flow/backend.tcl flow/cts.tcl $(PNR_HOOKS) $(PLACE_DB) $(DESIGN_SDC_FILES) FORCE
 	$(write_stamp)
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256

@@ -7,7 +7,10 @@ GRADE_FUNC_SDC := $(GRADE_DIR)/constraints/$(DESIGN)_func.sdc
 # the channels' clusters of bit window cells overflowed the global routes at
 # the release's density of 0.60
 GRADE_PLACE_DENSITY := 0.50
-GRADE_FLOW_OPTIONS = FLOW_BUILD=$(GRADE_LAYOUT) DESIGN_NETLIST=$(GRADE_SYNTH_NETLIST) DESIGN_SDC=$(GRADE_FUNC_SDC) \
+# the clock trees take buffers alone: with inverters an sg13g2_inv_4 of the
+# core tree left two Metal2 jogs between its pins' stacks
+GRADE_TREE_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+GRADE_FLOW_OPTIONS = FLOW_BUILD=$(GRADE_LAYOUT) TREE_CELLS="$(GRADE_TREE_CELLS)" DESIGN_NETLIST=$(GRADE_SYNTH_NETLIST) DESIGN_SDC=$(GRADE_FUNC_SDC) \
     SRAM_MASTER=$(GRADE_SRAM) PLACE_DENSITY=$(GRADE_PLACE_DENSITY) FLOORPLAN_SCRIPT=$(GRADE_DIR)/flow/floorplan.tcl FLOORPLAN_FILES=$(GRADE_DIR)/flow/pins.tsv \
     -o $(GRADE_SYNTH_NETLIST)
 # the grid stage draws release 1.0's supply pins from the table, which is
