@@ -1,4 +1,4 @@
-include = ["signoff/vdcm_edec_150.limits.toml", "signoff/vdcm_edec.power.toml"]
+include = ["signoff/vdcm_edec_150.limits.toml", "signoff/vdcm_edec_150.power.toml"]
 design = "grade150/design.json"
 patience = 4
 
