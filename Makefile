@@ -98,11 +98,11 @@ ci-grade:
 	$(MAKE) grade-occupancy GRADE_MODELS=build/signoff/ci_150/bench/models.sv
 
 # sign-off
-# rebuilds release 1.0 from the committed files to GDS and release 1.1 by its
-# ECO on that database, renews the IR-drop feed points from the final DEF,
-# writes both releases' views, and runs the checks of each routed layout, both
-# sign-off configurations side by side, and the project's own scripts on each
-# final netlist
+# rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO
+# on that database, and the 150 MHz grade from its own RTL, renews the IR-drop
+# feed points from the final DEFs, writes every release's views, and runs the
+# checks of each routed layout, the three sign-off configurations side by
+# side, and the project's own scripts on each final netlist
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
 .PHONY: signoff power-sources final-netlist
 
@@ -118,20 +118,25 @@ final-netlist: $(FINAL_GDS)
 # which is renewed in a run of its own: SIGNOFF_OPTIONS=--record, or --record
 # with --only on the checks whose figures are recorded
 SIGNOFF_OPTIONS ?= --release
-signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views
+signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views grade-power-sources grade-netlist grade-views
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) > build/signoff/$(DESIGN).log 2>&1 & \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) > build/signoff/$(DESIGN).log 2>&1 & \
 	release=$$!; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j 6 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_eco1 > build/signoff/$(DESIGN)_eco1.log 2>&1 & \
+	signoff run signoff/$(DESIGN)_eco1.toml -j 5 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_eco1 > build/signoff/$(DESIGN)_eco1.log 2>&1 & \
 	eco=$$!; \
+	signoff run signoff/$(GRADE).toml -j 5 $(SIGNOFF_OPTIONS) --out build/signoff/$(GRADE) > build/signoff/$(GRADE).log 2>&1 & \
+	grade=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	tail -1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log; \
+	wait $$grade || status=1; \
+	tail -1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log build/signoff/$(GRADE).log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
+	$(MAKE) --no-print-directory grade-occupancy GRADE_MODELS=build/signoff/$(GRADE)/bench/models.sv || status=1; \
 	exit $$status
 
 # hand-off views
