@@ -366,3 +366,41 @@ The following is not covered by the block's deliverables:
   drive the SRAM inputs and from the registers that take its outputs. The
   paths through the macros themselves are covered only by ATPG with a memory
   model, which has not been run.
+
+Release 1.2, the 150 MHz grade
+==============================
+
+``make grade-views`` writes every view of release 1.2 into build/grade150/views
+from the grade's final layout, with the same files and uses as above, and
+``make signoff`` builds them with the rest. The grade takes release 1.1's
+place in the chip with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - clk_core
+     - 150 MHz (6.666 ns), from the chip's core clock
+   * - clk_link
+     - 120 MHz (8.333 ns). The receiver's output clock, which drives clk_link
+       and the link port, must rise with it; at 96 MHz the link cannot carry
+       the whole-picture case at 150 MHz
+   * - clk_cfg and scan shift
+     - 25 MHz, as release 1.1
+   * - outline, keep-out, pins, pin order
+     - release 1.1's. The LEF abstract's pins equal release 1.1's in name,
+       layer, position and size, supply pins included (checks/pins.py), and
+       the pin order file differs only in its first line. The obstructions
+       differ, since the macros stand elsewhere inside the block
+   * - port budgets
+     - release 1.1's: 4.2 ns at the link port, 3.9 ns at the output port,
+       18 ns at the register port, taken now against the grade's periods
+   * - memories
+     - eight RM_IHPSG13_2P_256x32_c2_bm_bist inside the block in place of the
+       512x32; the chip sees no difference beyond the power
+   * - register map and behaviour
+     - release 1.1's, REVISION included (0x00000101)
+   * - power
+     - given in the release notes at the grade's clocks; the IR-drop feed
+       points are release 1.1's, since the supply pins are
