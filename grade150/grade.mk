@@ -64,6 +64,14 @@ GRADE_FINAL_GDS := $(GRADE_FINAL_DIR)/$(DESIGN).gds
 GRADE_FINAL_NETLIST := $(GRADE_FINAL_DIR)/$(DESIGN)_final.v
 GRADE_PLACED_NETLIST := $(GRADE_BUILD)/layout/check_placed/$(DESIGN)_placed.v
 
+# the flow's own stamps decide whether the layout is built again, so the GDS
+# is new only when a stage ran. inside the grade's own flow the release
+# flow's rule makes the file
+ifneq ($(FLOW_BUILD),$(GRADE_BUILD)/layout)
+$(GRADE_FINAL_GDS): grade-synth FORCE
+	$(GRADE_FLOW) final $(GRADE_FLOW_OPTIONS)
+endif
+
 .PHONY: grade-netlist
 grade-netlist: $(GRADE_FINAL_NETLIST)
 $(GRADE_FINAL_NETLIST): $(GRADE_FINAL_GDS)
