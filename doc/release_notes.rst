@@ -2,6 +2,120 @@
 vdcm_edec releases
 =========================
 
+Release 1.2, the 150 MHz grade
+==============================
+
+Release 1.2 of vdcm_edec is a new implementation of release 1.1 from its RTL,
+for a 2560 x 1600 panel at 120 Hz: clk_core at 150 MHz and clk_link at
+120 MHz, with release 1.1's function, register map, REVISION value, port
+budgets, manufacturability rules, outline, keep-out, pins and pin order. Its
+sign-off level is vdcm_edec_150. GRADE_STATUS
+
+What changed from release 1.1
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - clocks
+     - clk_core 6.666 ns, clk_link 8.333 ns; clk_cfg and scan shift 40 ns
+   * - memories
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, two per substream, behind
+       sram_2p_256x32; the specification bounds a substream's FIFO at
+       T - 5 words, 59 at the highest fill target, and a simulation-only
+       assertion checks it
+   * - read issue
+     - the SRAM read enable from a register that is high while the FIFO holds
+       a word, the address from the read pointer; the window's decision only
+       advances the pointer and marks the data valid, at the same edge as
+       before
+   * - constraints
+     - every crossing and reset-port bound one period of its capturing clock,
+       taken from the clock's period; the read Gray pointer takes the shorter
+       core period
+   * - layout
+     - a new floorplan in release 1.1's outline: 355 and 390 um channels, a
+       170 um south band, columns clear of the TopMetal1 straps, no rows
+       between the SRAM columns, release 1.1's supply straps drawn from a
+       table, clock trees of buffers alone
+   * - sources
+     - grade150/: the grade's modules laid over release 1.1's patched RTL by
+       make, its design file, constraints, floorplan script and settings
+   * - sign-off
+     - signoff/vdcm_edec_150.toml with the grade's locked limits and eleven
+       planted faults, three of them the grade's own (a crossing bound at the
+       old period, a read enable from the read decision, a moved pin)
+
+Release 1.2 figures
+-------------------
+
+All figures are from the grade's whole sign-off run on the layout of commit
+5087571 (runs/signoff-150-2026-12-21) unless the Source column names the
+project's own check that made them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - setup slack, func, slow / typical / fast
+     - +0.423 / +1.211 / +1.662 ns
+     - sign-off run
+   * - hold slack, func, slow / typical / fast
+     - +0.407 / +0.272 / +0.133 ns
+     - sign-off run
+   * - setup slack, shift, slow
+     - +17.73 ns
+     - sign-off run
+   * - skew, clk_core / clk_link / clk_cfg
+     - 0.315 / 0.061 / 0.020 ns
+     - checks/clock_skew.tcl
+   * - insertion delay, clk_core
+     - 0.961 to 1.276 ns
+     - checks/clock_skew.tcl
+   * - static IR drop
+     - 0.45% VDD, 0.54% VSS
+     - sign-off run
+   * - power at the grade's clocks, workload run
+     - 64.0 mW, of which the SRAMs 20.7 mW (release 1.1: 35.3 mW at 115 MHz)
+     - sign-off run
+   * - cells after synthesis
+     - 31,279 (estimate 34,000)
+     - make grade-synth
+   * - throughput, workload / dense / whole picture
+     - 4.000 / 4.000 / 4.234 cycles per block, 3.235 link words per block
+     - sign-off run, bench
+   * - mutants caught, coverage
+     - 29 of 30, 19 of 20; 99.3% of lines, 98.2% of branches
+     - sign-off run
+   * - lane loop at placement, header / component
+     - 5.430 / 5.256 ns (release 1.1: 6.455 / 6.602 ns)
+     - flow/report_loops.tcl
+   * - manufacturability checks
+     - 0 trunk wires below Metal4, 0 padding violations, 0 shapes on reserved
+       Metal5 tracks
+     - checks/
+   * - pins and outline against release 1.1's abstract
+     - 0 differences, 337 pins
+     - checks/pins.py
+   * - read-back of the views, func slow setup
+     - +0.229 ns, 0.194 ns under the sign-off run (open)
+     - make grade-views
+
+Release 1.2 weaknesses
+----------------------
+
+- The read-back of the views is 0.194 ns under the sign-off run at the func
+  slow corner, against 0.065 ns for releases 1.0 and 1.1.
+- The registered read enable reads every FIFO in each cycle that it holds a
+  word, so port B reads about six times as often as words are taken, about
+  19 to 21 mW at the slow corner.
+- The lane loop's 15% shortening comes from synthesis at the grade's clock;
+  the restructured window that was tried is not in the release.
+
 Testbench after release 1.1
 ===========================
 

@@ -172,3 +172,21 @@ without the eight SRAMs (1,205,201 um2).
      - n/a
      - n/a
      - n/a
+   * - `150 MHz grade: floorplan and placement attempts, layout faults <grade150-layout-2026-12-21/record.rst>`__
+     - 8465ca5 to 5087571
+     - fourteen placements with trial trees and global routes; routed with supply pins, read data and trunks fixed
+     - +0.509 (attempt 12, after the trial tree), +0.400 routed (flow's report)
+     - 0
+     - +0.003 (flow's report)
+     - 0 (attempt 12)
+     - 0 router violations
+     - 620,915
+   * - `150 MHz grade: whole sign-off run <signoff-150-2026-12-21/record.rst>`__
+     - 5087571 (layout), 9bf406a (configuration)
+     - GDS, whole sign-off: FAIL on record only (no row yet), 29 checks passed
+     - +0.423
+     - 0
+     - +0.133 (fast)
+     - 0
+     - 0
+     - 620,915
