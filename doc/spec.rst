@@ -862,3 +862,24 @@ Every cycle relation that the interface states at the ports is release 1.1's.
 A block's group 0 word is put on out_data at the second clk_core edge after its
 parse edge, and the stream error request rises at the clk_core edge after the
 parse edge, so the set times of the interface hold with the grade's periods.
+
+Lane loop
+---------
+
+The lane loop keeps release 1.1's structure and one group per lane per cycle.
+Synthesis at the grade's period sizes it for 6.666 ns, and at placement
+(slow corner, 5% OCV, ideal clocks, wires estimated on Metal3) the header loop
+takes 5.430 ns and the component loops at most 5.256 ns, against 6.455 and
+6.602 ns in release 1.1.
+
+Floorplan
+---------
+
+The outline, keep-out, reserved Metal5 tracks, power grid, pins and pin order
+are release 1.1's, supply pins included. The 256x32 strips keep the four rows
+by substream and their orientations, and the height that they free goes to
+the channels, 355 um for channel A and 390 um for channel B, which hold the
+windows beside their read data registers. The south band is 170 um high. The
+gap between the two SRAM columns is about 57 um and holds no rows, and the
+columns stand at least 8 um clear of the TopMetal1 straps. The starting
+utilization in the frozen outline is 38.4%, padding excluded.
