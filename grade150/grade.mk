@@ -103,6 +103,7 @@ grade-crossing-bounds:
 	    BOUNDS_NETLIST=$(GRADE_EQCHECK_NETLIST) BOUNDS_SDC=$(GRADE_DIR)/constraints/$(DESIGN)_$$mode.sdc SRAM_MASTER=$(GRADE_SRAM) \
 	    BOUNDS_REPORT=$(GRADE_BUILD)/bounds/$$mode.rpt $(STA) -no_init -no_splash -exit checks/crossing_bounds.tcl \
 	        > $(GRADE_BUILD)/bounds/$$mode.log 2>&1 || status=1; \
+	    grep '^crossing bound:' $(GRADE_BUILD)/bounds/$$mode.log; \
 	    echo "$$mode: $$(tail -1 $(GRADE_BUILD)/bounds/$$mode.log)"; \
 	done; \
 	exit $$status
