@@ -16,6 +16,23 @@ vdcm_edec,setup_slack_ns,1.19231
 vdcm_edec,synth_cells,31414
 vdcm_edec,timed_endpoints,21392
 vdcm_edec,wire_length_um,2.52796e+06
+vdcm_edec_150,bench_cycles_per_block,4
+vdcm_edec_150,bench_dense_cycles_per_block,4
+vdcm_edec_150,bench_link_words_per_block,3.235
+vdcm_edec_150,bench_picture_cycles_per_block,4.234
+vdcm_edec_150,cell_area_um2,620915
+vdcm_edec_150,core_area_um2,3.36413e+06
+vdcm_edec_150,die_area_um2,3.44579e+06
+vdcm_edec_150,excepted_endpoints,526
+vdcm_edec_150,exceptions,27
+vdcm_edec_150,hold_slack_ns,0.132904
+vdcm_edec_150,max_delays_ns,54.999
+vdcm_edec_150,period_ns,6.666
+vdcm_edec_150,power_mw,63.989
+vdcm_edec_150,setup_slack_ns,0.423307
+vdcm_edec_150,synth_cells,31271
+vdcm_edec_150,timed_endpoints,21362
+vdcm_edec_150,wire_length_um,2.60321e+06
 vdcm_edec_eco1,bench_cycles_per_block,4
 vdcm_edec_eco1,bench_dense_cycles_per_block,4
 vdcm_edec_eco1,bench_link_words_per_block,3.236
