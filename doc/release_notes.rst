@@ -9,7 +9,11 @@ Release 1.2 of vdcm_edec is a new implementation of release 1.1 from its RTL,
 for a 2560 x 1600 panel at 120 Hz: clk_core at 150 MHz and clk_link at
 120 MHz, with release 1.1's function, register map, REVISION value, port
 budgets, manufacturability rules, outline, keep-out, pins and pin order. Its
-sign-off level is vdcm_edec_150. GRADE_STATUS
+sign-off level is vdcm_edec_150. The sign-off command's release run on its
+configuration gave SIGNOFF PASS with 31 checks, the record check and ten
+planted faults (runs/signoff-150-release-2026-12-21), on the layout that the
+grade's flow builds at commit 5087571. ``make signoff`` of all three releases
+from a fresh clone was not run for release 1.2 yet.
 
 What changed from release 1.1
 -----------------------------
@@ -52,8 +56,8 @@ Release 1.2 figures
 -------------------
 
 All figures are from the grade's whole sign-off run on the layout of commit
-5087571 (runs/signoff-150-2026-12-21) unless the Source column names the
-project's own check that made them.
+5087571 (runs/signoff-150-2026-12-21), which the release-bar run repeated,
+unless the Source column names the project's own check that made them.
 
 .. list-table::
    :header-rows: 1

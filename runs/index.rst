@@ -190,3 +190,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0
      - 0
      - 620,915
+   * - `150 MHz grade: sign-off with the release bars <signoff-150-release-2026-12-21/record.rst>`__
+     - 5087571 (layout), 36701db and d6179e9 (record rows)
+     - GDS, whole sign-off with the release bars: SIGNOFF PASS, 31 checks, faults 10 of 10, record 19 of 19
+     - +0.423
+     - 0
+     - +0.133 (fast)
+     - 0
+     - 0
+     - 620,915

@@ -4,15 +4,43 @@ vdcm_edec is the substream demultiplexer and entropy decoder of a VESA VDC-M
 display stream decoder in a panel timing controller. It takes the compressed
 stream from the eDP receiver as 64-bit mux words on the link clock, hands each
 word to one of four substreams by a model of the encoder's balance FIFOs, keeps
-each substream in two 512x32 two-port SRAMs, and decodes one block header lane
-and three component lanes into 160-bit words for the reconstruction block, one
+each substream in two two-port SRAMs, and decodes one block header lane and
+three component lanes into 160-bit words for the reconstruction block, one
 group of four samples per component per core cycle. It is one flat block on
-IHP SG13G2 with eight RM_IHPSG13_2P_512x32_c2_bm_bist macros, at 115 MHz on the
-core clock.
+IHP SG13G2 with eight SRAM macros. Releases 1.0 and 1.1 run the core clock at
+115 MHz with RM_IHPSG13_2P_512x32_c2_bm_bist macros; release 1.2, the 150 MHz
+grade, runs it at 150 MHz with RM_IHPSG13_2P_256x32_c2_bm_bist macros in the
+same outline and pins.
 
 ![layout by unit](doc/layout_units.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is commit c42ff9d, release
+**Status: release 1.2, the 150 MHz grade: SIGNOFF PASS with the release
+bars on its configuration; `make signoff` of all three releases from a fresh
+clone not yet run.** The sign-off command's release run on
+signoff/vdcm_edec_150.toml passed 31 checks in the func and shift modes at the
+slow, typical and fast corners, with the record check against a `--record`
+run of its own and all ten planted faults caught
+([release-bar run](runs/signoff-150-release-2026-12-21/record.rst)).
+
+Release 1.2 is a new implementation of release 1.1 from its RTL, signed off as
+vdcm_edec_150 (signoff/vdcm_edec_150.toml with the locked limits of the
+grade): clk_core at 6.666 ns and clk_link at 8.333 ns, and release 1.1's
+function, register map, REVISION value, port budgets, manufacturability rules,
+outline, keep-out, pins and pin order. Its sources stand beside the releases'
+in grade150/: the grade's modules are laid over release 1.1's patched RTL by
+make, with its own constraints, floorplan script, flow settings and checks.
+The memories are the 256x32 macros, whose 5.25 ns clock to output fits the
+period, and the SRAM read enable now comes from a register, so no decision
+logic reaches the macro pins. The locked testbench passes all twelve runs at
+the grade's clocks with 4.000 / 4.000 / 4.234 cycles per block, and a
+simulation-only assertion holds each substream FIFO to the specification's
+bound of T - 5 words, which the whole-picture and big-group runs reach
+([layout run](runs/grade150-layout-2026-12-21/record.rst),
+[sign-off run](runs/signoff-150-2026-12-21/record.rst),
+[release notes](doc/release_notes.rst)). Releases 1.0 and 1.1 still rebuild
+from the same committed files with unchanged layouts.
+
+Release 1.1 is commit c42ff9d, release
 1.0 with an ECO that adds STATUS.STREAM_ERROR and the REVISION register.
 `make signoff` in a fresh clone of it rebuilt release 1.0 from its frozen
 sources, made the ECO on that routed database, and ran the sign-off command's
@@ -67,47 +95,62 @@ ECO's cells are shown in its run record.
 
 ## Targets and results
 
-Release 1.1 figures are from the [release 1.1 run](runs/release-1.1/record.rst),
-`make signoff` in a fresh clone of c42ff9d, and release 1.0 figures from the
-[release 1.0 run](runs/release-1.0/record.rst) in a fresh clone of cd8709a,
-each with the project's own checks of that run, unless the From column says
-otherwise.
+Release 1.2 figures are from the grade's sign-off runs on the layout of commit
+5087571, the whole run ([record](runs/signoff-150-2026-12-21/record.rst)) and
+the release-bar run with the same figures
+([record](runs/signoff-150-release-2026-12-21/record.rst)), with the project's
+own checks on that layout, unless the From column says otherwise. Release 1.1 figures are from the
+[release 1.1 run](runs/release-1.1/record.rst), `make signoff` in a fresh
+clone of c42ff9d, and release 1.0 figures from the
+[release 1.0 run](runs/release-1.0/record.rst) in a fresh clone of cd8709a.
 
-| Target | Limit | Release 1.0 | Release 1.1 | From |
-|---|---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | release runs |
-| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | release runs |
-| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | release runs |
-| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | release runs |
-| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | checks/clock_skew.tcl |
-| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | checks/clock_skew.tcl |
-| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | release runs |
-| clock trunk wires below Metal4 | 0 | 0 | 0 | checks/clock_trunks.py |
-| padding violations | 0 | 0 | 0 | checks/padding.py |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | checks/reserved_tracks.py |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
-| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
-| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | release runs |
-| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
-| ECO: start cells moved, removed | 0 | | 0, 0 | release 1.1 run, goals |
-| ECO: cells added | at most 83, the budget derived in the ECO's run record | | 60 | release 1.1 run, goal |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
-| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | release runs |
-| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | make scan-shift, make eco-scan-shift |
-| no unknown control output after reset | pass | pass | pass | make xcheck, make eco-xcheck |
-| ECO netlist equal to the patched RTL | proved | | EQUIVALENT | make eco-eqcheck |
-| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | checks/abstract.py in make views |
-| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | release runs |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | From |
+|---|---|---|---|---|---|
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | release runs; the grade's release-bar run |
+| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | release runs |
+| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | release runs |
+| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | release runs |
+| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | 0.315 / 0.061 / 0.020 ns | checks/clock_skew.tcl |
+| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | 1.276 ns (core) | checks/clock_skew.tcl |
+| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | 0.45% VDD, 0.54% VSS | release runs |
+| clock trunk wires below Metal4 | 0 | 0 | 0 | 0 | checks/clock_trunks.py |
+| padding violations | 0 | 0 | 0 | 0 | checks/padding.py |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | 0 | checks/reserved_tracks.py |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
+| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
+| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | 31,279 after synthesis (estimate 34,000) | release runs; the grade's synthesis |
+| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
+| ECO: start cells moved, removed | 0 |  | 0, 0 |  | release 1.1 run, goals |
+| ECO: cells added | at most 83, the budget derived in the ECO's run record |  | 60 |  | release 1.1 run, goal |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
+| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | 99.3% / 98.2% | release runs |
+| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | pass, 8 chains (six of 626 flops, 533, 135) | make scan-shift, make eco-scan-shift, make grade-scan-shift |
+| no unknown control output after reset | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
+| ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | make eco-eqcheck |
+| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | checks/abstract.py in make views; checks/pins.py |
+| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | release runs; the grade's release-bar run |
+| 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns | | | 5.430 / 5.256 ns (16% / 20% under) | flow/report_loops.tcl on the grade's placement |
+| 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults | | | 0 faults (336 pins) | checks/sram_pins.py |
+| 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults | | | 0 faults (142 func, 121 shift) | checks/crossing_bounds.tcl |
+| 150 MHz grade: FIFO occupancy bound held and reached | pass | | | pass, 59 of T - 5 = 59 words at T = 64 | make grade-occupancy |
+| 150 MHz grade: final netlist equal to its RTL | proved | | | EQUIVALENT | make grade-eqcheck |
+| 150 MHz grade: pins and outline equal release 1.1's | 0 differences | | | 0 differences, 337 pins | checks/pins.py |
+| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | 0.194 ns under at func slow setup (+0.229 against +0.423), open | make views-readback, make grade-views |
 
 The size check's bar in the limits is twice the requirements' estimate of
-about 31,000 cells, so the size target is judged by the figure in the table.
-The block is one level, so each release run's timing is its flat timing. The
-IR-drop figures rest on feed points where an assumed chip TopMetal2 grid of
-100 um pitch crosses the block's TopMetal1 pins (flow/power_sources.py). The
-hand-off SPEF and Liberty views carry the parasitics that the sign-off command
-times at each corner, and a read-back of each release's views alone gives
-slack within 0.065 ns of its release run in every mode and corner
-(doc/integration.rst).
+about 31,000 cells, so the size target is judged by the figure in the table;
+for the grade the estimate was 34,000. The block is one level, so each run's
+timing is its flat timing. The IR-drop figures rest on feed points where an
+assumed chip TopMetal2 grid of 100 um pitch crosses the block's TopMetal1 pins
+(flow/power_sources.py); the grade's supply pins, and so its feed points, are
+release 1.1's. The hand-off SPEF and Liberty views carry the parasitics that
+the sign-off command times at each corner. A read-back of each release's views
+alone gives slack within 0.065 ns of its release run in every mode and corner
+for releases 1.0 and 1.1, but 0.194 ns under the sign-off run for the grade at
+the func slow corner, which stays open (doc/integration.rst). The grade's
+power is 64.0 mW at its clocks against release 1.1's 35.3 mW at 115 MHz; its
+SRAMs take 20.7 mW of it, most of it reads that the registered read enable
+issues and the window does not take (runs/signoff-150-2026-12-21).
 
 ## Closed and open
 
@@ -127,9 +170,40 @@ sign-off configuration with goals and planted faults, its checks and views,
 and its release run; and, after it, the testbench's link period plusarg, its
 trial at the 150 MHz grade's clocks (every release 1.1 run passes at 6.666 ns
 clk_core with an 8.333 ns link, and all but the whole-picture rate with the
-link at 10.416 ns), and the release 1.1 test gap.
+link at 10.416 ns), and the release 1.1 test gap. For release 1.2: the
+grade's specification and interface sections, review rows G-1 to G-4 with
+their covers, the 256x32 memories and their wrapper, the registered read
+enable, the occupancy assertion with `make grade-occupancy`, constraints
+whose bounds follow the periods, the floorplan with release 1.1's outline,
+pins and supply pins, placement, clock trees, routing, GDS, views, the
+grade's own checks (pins, SRAM read port, crossing bounds) each seen to fail
+on a planted fault, its sign-off configuration with eleven planted faults, and
+make ci and make signoff with the grade beside the releases.
 
-Open: nothing in signoff/pending.
+Open: `make signoff` from a fresh clone with an empty build folder, which
+rebuilds the three layouts and runs all three configurations with the release
+bars, was not run for release 1.2; the grade's configuration passed the
+release bars on the layout that its flow builds, and make ci passed on a clean
+clone of d6179e9 in 28.5 minutes. The grade's hand-off views read back 0.194 ns under its sign-off run at
+the func slow corner (+0.229 ns against +0.423 ns on the same path, a lane
+group field register), against release 1.1's tolerance of 0.065 ns. The
+read-back reads the kit's own Liberty and the views' SPEF, and the sign-off
+command its flow platform's older Liberty and its own extraction; which of
+the two makes the difference on the grade was not measured in this round.
+Nothing is in signoff/pending, since the sign-off command does not judge the
+read-back.
+
+Known weaknesses of release 1.2: the registered read enable reads the SRAM
+in every cycle that the FIFO holds a word, so port B reads about six times as
+often as the window takes words (85% against 14% of cycles per FIFO in the
+workload run), which costs about 19 to 21 mW at the slow corner; a read hint
+from the window's prefetch state would save most of it and was not made.
+The lane loop meets its 15% target by synthesis at the grade's clock alone;
+a restructured window (decoded fill, pre-merged leading bits, registered
+ready) shortened the component loops by a further 6% at placement for 20%
+more cells and was not taken (runs/grade150-layout-2026-12-21). The read Gray
+pointer of the link FIFO is bounded by the shorter core period, not by its
+capturing link period, so that its bits' skew stays under one step.
 
 Known weaknesses: two mutants survive that no Verilator bench can see (an
 index that Verilator wraps to the same bits, and a register read only with a
@@ -168,8 +242,9 @@ four passes to meet every phase bin.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, GDS and ECO stages (OpenROAD Tcl, KLayout Python), make rules |
 | checks/ | manufacturability, floorplan, scan and skew checks |
-| signoff/ | sign-off configurations of release 1.0 and release 1.1 and the specification's limits |
+| signoff/ | sign-off configurations of releases 1.0, 1.1 and 1.2 and the specification's limits |
 | eco/stream_error/ | release 1.1: patches to a copy of the sources, the ECO stage, its budget and pictures |
+| grade150/ | release 1.2, the 150 MHz grade: its modules laid over release 1.1's RTL, constraints, floorplan and flow settings, design file, make rules and bench scripts |
 | tools/ | tool-specific scripts, make include, versions: see tools/README.rst |
 | doc/ | specification, interface, integration notes, design review, balance model check |
 | runs/ | table of runs and a record of each run that decided something |
@@ -185,29 +260,37 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks on
-release 1.0 and on the patched sources of release 1.1, the flow
+It runs, for release 1.0 and the patched sources of release 1.1 on one side
+and for the 150 MHz grade on the other, side by side, the sign-off command's
+lock, design, bench, mutants and coverage checks, the flow
 through placement with its checks (unconstrained endpoints, SDC names that match
 nothing, illegal macros, unconnected supplies, padding, reserved tracks,
 floorplan and scan targets), the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the four-state check and the lane unit
-test. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
+test, and for the grade also the crossing bound, scan shift and occupancy
+checks. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
 `make views` (the hand-off views, the abstract check and the read-back),
-`make signoff` (both layouts rebuilt to GDS, both releases' hand-off views,
-the routed layouts' checks, both sign-off configurations with the release bars
-and planted faults, and the scan shift, four-state and lane checks on the
-final netlists;
+`make signoff` (the three layouts rebuilt to GDS, every release's hand-off
+views, the routed layouts' checks, the three sign-off configurations with the
+release bars and planted faults, and the scan shift, four-state, lane and
+occupancy checks;
 the release run compares its figures with runs/signoff.csv, which
 `SIGNOFF_OPTIONS=--record` renews in a run of its own),
 `make unit-picture`, `make path-excerpt`, `make model`, `make cases`.
 Release 1.1: `make eco-sources` (the patched copy), `make eco-synth`,
 `make eco-layout` (the ECO on the release 1.0 database), `make eco-netlist`,
 `make eco-checks` (rules, floorplan, skew, scan shift, four-state check and
-equivalence), `make eco-views`, `make eco-picture`, `make eco-budget`; `make
-signoff` builds and checks both releases. After `make ci`, `make
+equivalence), `make eco-views`, `make eco-picture`, `make eco-budget`. After `make ci`, `make
 eco-rtl-faults` runs the release 1.1 testbench on an RTL copy with no fault
 and on eleven with one deliberate fault each, and `make eco-bench-trial` runs
 all twelve runs at 6.666/8.333, 6.666/10.416 and 8.695/10.416 ns (clk_core
 and clk_link periods), where a failing run is a result.
+Release 1.2: `make grade-sources`, `make grade-synth`, `make grade-place`,
+`make grade-final` (GDS), `make grade-netlist`, `make grade-checks` (rules,
+floorplan, pins against release 1.1's abstract, SRAM read port, crossing
+bounds, skew, scan shift, four-state, lane and equivalence checks), `make
+grade-views`, `make grade-occupancy`, and `grade150/bench.sh` to run the
+locked testbench at the grade's clocks on an RTL folder; `make signoff`
+builds and checks all three.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
