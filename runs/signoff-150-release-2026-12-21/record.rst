@@ -18,7 +18,8 @@ This is not ``make signoff`` from a fresh clone: that target, which rebuilds
 the three layouts and runs all three configurations, was not run for
 release 1.2 in this round. A fresh clone of eddb894 did rebuild release 1.0
 with the changed scripts to a final DEF byte-identical to the earlier build,
-and release 1.1's ECO and views, before its build stopped at the grade's GDS,
+and release 1.1's ECO to a byte-identical DEF, and wrote both releases'
+views, before its build stopped at the grade's GDS,
 which then had no file rule (fixed in 484bf8f).
 
 Report::
