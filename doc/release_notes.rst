@@ -106,14 +106,18 @@ unless the Source column names the project's own check that made them.
      - 0 differences, 337 pins
      - checks/pins.py
    * - read-back of the views, func slow setup
-     - +0.229 ns, 0.194 ns under the sign-off run (open)
+     - +0.229 ns with the kit's Liberty, 0.194 ns under the sign-off run
+       (open); +0.423 ns with the sign-off command's Liberty
      - make grade-views
 
 Release 1.2 weaknesses
 ----------------------
 
-- The read-back of the views is 0.194 ns under the sign-off run at the func
-  slow corner, against 0.065 ns for releases 1.0 and 1.1.
+- The read-back of the views with the kit's own Liberty is 0.194 ns under
+  the sign-off run at the func slow corner, against 0.065 ns for releases 1.0
+  and 1.1. With the flow platform's Liberty, which the sign-off command times
+  with, it equals the sign-off figures, so the difference is the Liberty
+  revision.
 - The registered read enable reads every FIFO in each cycle that it holds a
   word, so port B reads about six times as often as words are taken, about
   19 to 21 mW at the slow corner.

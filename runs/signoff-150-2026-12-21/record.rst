@@ -152,7 +152,14 @@ kit's own Liberty, the views' SPEF and the corner's constraints, gave::
 The worst setup path is the same in both (u_window1.fill[6] to
 u_lane1.group_fields[25]), with 7.10 ns of arrival in the read-back against
 6.91 ns in the sign-off run. The path has an sg13g2_a21oi_1 driving 70 fF
-with a 0.92 ns slew, where the two Liberty revisions can differ most, but the
-share of the Liberty and of the extraction in the 0.19 ns was not measured.
-Releases 1.0 and 1.1 read back within 0.065 ns; the grade's 0.194 ns at the
+with a 0.92 ns slew. The same read-back script with the flow platform's copy
+of the cell Liberty, which the sign-off command times with, in place of the
+kit's own, gave::
+
+    readback func slow: setup 0.423 ns, hold 0.407 ns
+    readback func fast: setup 1.662 ns, hold 0.133 ns
+
+which are the sign-off run's figures, so the views and their parasitics are
+true and the whole difference is the Liberty revision. Releases 1.0 and 1.1
+read back within 0.065 ns with the kit's Liberty; the grade's 0.194 ns at the
 func slow corner stays open.

@@ -135,7 +135,7 @@ clone of c42ff9d, and release 1.0 figures from the
 | 150 MHz grade: FIFO occupancy bound held and reached | pass | | | pass, 59 of T - 5 = 59 words at T = 64 | make grade-occupancy |
 | 150 MHz grade: final netlist equal to its RTL | proved | | | EQUIVALENT | make grade-eqcheck |
 | 150 MHz grade: pins and outline equal release 1.1's | 0 differences | | | 0 differences, 337 pins | checks/pins.py |
-| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | 0.194 ns under at func slow setup (+0.229 against +0.423), open | make views-readback, make grade-views |
+| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | with the kit's Liberty 0.194 ns under at func slow setup (+0.229 against +0.423), open; with the sign-off's Liberty equal | make views-readback, make grade-views |
 
 The size check's bar in the limits is twice the requirements' estimate of
 about 31,000 cells, so the size target is judged by the figure in the table;
@@ -146,8 +146,9 @@ assumed chip TopMetal2 grid of 100 um pitch crosses the block's TopMetal1 pins
 release 1.1's. The hand-off SPEF and Liberty views carry the parasitics that
 the sign-off command times at each corner. A read-back of each release's views
 alone gives slack within 0.065 ns of its release run in every mode and corner
-for releases 1.0 and 1.1, but 0.194 ns under the sign-off run for the grade at
-the func slow corner, which stays open (doc/integration.rst). The grade's
+for releases 1.0 and 1.1; for the grade it is 0.194 ns under the sign-off
+run at the func slow corner with the kit's own Liberty, and equal to it with
+the Liberty that the sign-off command times with (doc/integration.rst). The grade's
 power is 64.0 mW at its clocks against release 1.1's 35.3 mW at 115 MHz; its
 SRAMs take 20.7 mW of it, most of it reads that the registered read enable
 issues and the window does not take (runs/signoff-150-2026-12-21).
@@ -185,12 +186,13 @@ rebuilds the three layouts and runs all three configurations with the release
 bars, was not run for release 1.2; the grade's configuration passed the
 release bars on the layout that its flow builds, and make ci passed on a clean
 clone of d6179e9 in 28.5 minutes. The grade's hand-off views read back 0.194 ns under its sign-off run at
-the func slow corner (+0.229 ns against +0.423 ns on the same path, a lane
-group field register), against release 1.1's tolerance of 0.065 ns. The
-read-back reads the kit's own Liberty and the views' SPEF, and the sign-off
-command its flow platform's older Liberty and its own extraction; which of
-the two makes the difference on the grade was not measured in this round.
-Nothing is in signoff/pending, since the sign-off command does not judge the
+the func slow corner with the kit's own Liberty (+0.229 ns against +0.423 ns
+on the same path, a lane group field register), against release 1.1's
+tolerance of 0.065 ns. The same read-back with the flow platform's Liberty,
+which the sign-off command times with, gives the sign-off figures exactly
+(+0.423 / +0.407 ns slow, +1.662 / +0.133 ns fast), so the views and their
+parasitics are true and the whole difference is the Liberty revision; setup
+stays positive with either. Nothing is in signoff/pending, since the sign-off command does not judge the
 read-back.
 
 Known weaknesses of release 1.2: the registered read enable reads the SRAM
