@@ -193,3 +193,48 @@ sg13g2_buf_1 and sg13g2_buf_2. Making the re-stacking rounds keep clear of
 other clock nets' wires cleared the first layout but moved release 1.0's
 route and left one of its trunk nets below Metal4, so it was not kept. The
 grade's trees take buffers alone (TREE_CELLS), and the check reads 0.
+
+Lane loop
+=========
+
+The lane loop was measured on placed databases with flow/report_loops.tcl,
+the method of the release 1.0 record "Lane loops placed at 96 and 160 bits"
+(slow corner, 5% OCV, 0.26 ns uncertainty, ideal clocks, wires estimated on
+Metal3): the worst arrival from a window's registers back to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Header loop (ns)
+     - Component loops, worst (ns)
+     - Cells after synthesis
+   * - release 1.1
+     - synthesis at 8.695 ns
+     - 6.455
+     - 6.602
+     - 31,658
+   * - grade 1
+     - the same lanes, synthesis at 6.666 ns
+     - 5.430 (16% shorter)
+     - 5.256 (20% shorter)
+     - 31,279
+   * - grade 2
+     - restructured window: leading bits merged at the previous edge, fill
+       kept as a one-hot remainder and a byte thermometer, merge flags and
+       ready registered, per-slice size decode, the hold applied last,
+       register copies, group registers loaded whenever the window is ready
+     - 5.279
+     - 4.909
+     - 37,538
+
+Attempt 2 came from fourteen synthesis trials, whose loop figures at
+synthesis went from 6.674 to 6.149 ns. It passed the lane unit test at 96,
+128 and 160 bits, a comparison against the old window over 300,000 random
+cycles at five widths, and all twelve testbench runs with the same figures.
+At placement it shortened the loops by a further 3% and 6% for 20% more cells
+and 17% more cell area, and it was not taken: attempt 1 meets the 15% target,
+and the routed grade has +0.423 ns of setup slack. With attempt 2 the
+demultiplexer's queue-room term into the lockstep advance became the limit
+at synthesis.

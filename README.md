@@ -192,8 +192,8 @@ tolerance of 0.065 ns. The same read-back with the flow platform's Liberty,
 which the sign-off command times with, gives the sign-off figures exactly
 (+0.423 / +0.407 ns slow, +1.662 / +0.133 ns fast), so the views and their
 parasitics are true and the whole difference is the Liberty revision; setup
-stays positive with either. Nothing is in signoff/pending, since the sign-off command does not judge the
-read-back.
+stays positive with either. Both stand in signoff/pending under keys of the project's own, since the
+sign-off command judges neither.
 
 Known weaknesses of release 1.2: the registered read enable reads the SRAM
 in every cycle that the FIFO holds a word, so port B reads about six times as
