@@ -101,4 +101,29 @@ scan-shift:
 	grep -E '^chain|SCAN SHIFT|ERROR' $(SCAN_SHIFT_DIR)/shift.log; \
 	test $$trace -eq 0 && test $$shift -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/shift.log
 
+# unit test of the release 1.3 substream FIFO against the kit's SRAM model,
+# four-state so that B_DOUT starts unknown. ROD_FIFO_RTL points it at another
+# copy of the RTL. the run fails on an assertion of the RTL too
+ROD_FIFO_RTL ?= build/eco/read_on_demand/src/rtl
+ROD_FIFO_DIR ?= build/eco/read_on_demand/fifo_test
+ROD_FIFO_LOG = $(ROD_FIFO_DIR)/fifo_test.log
+ROD_FIFO_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: rod-fifo-test
+rod-fifo-test:
+	@test -f $(ROD_FIFO_RTL)/substream_fifo.sv || { echo "no $(ROD_FIFO_RTL)/substream_fifo.sv, run make rod-sources first"; exit 1; }
+	mkdir -p $(ROD_FIFO_DIR)
+	rm -f $(ROD_FIFO_LOG)
+	$(POPPY) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 4 --cache $(ROD_FIFO_DIR)/cache \
+	    --top fifo_tb $(addprefix -v ,$(ROD_FIFO_MODELS)) $(ROD_FIFO_RTL)/sram_2p_256x32.sv \
+	    $(ROD_FIFO_RTL)/substream_fifo.sv eco/read_on_demand/fifo_tb.sv > $(ROD_FIFO_LOG) 2>&1; \
+	status=$$?; \
+	grep -m 8 -E '^ERROR' $(ROD_FIFO_LOG); \
+	grep -E '^(phase|reads|FIFO TEST)' $(ROD_FIFO_LOG); \
+	asserts=$$(grep -c 'ProcAssertFail' $(ROD_FIFO_LOG)); \
+	if [ $$asserts -ne 0 ]; then echo "FIFO TEST FAIL: $$asserts assertion failures in the RTL"; fi; \
+	if [ $$status -ne 0 ]; then echo "simulator exit status $$status"; fi; \
+	test $$status -eq 0 && test $$asserts -eq 0 && grep -q '^FIFO TEST PASS' $(ROD_FIFO_LOG)
+
 endif
