@@ -435,3 +435,62 @@ RTL was written. Four faults were shown, and each row's cover has passed.
        make grade-occupancy: picture_rate and biggroups pass with the
        assertion of T - 5 words and fail with the bound cut by one word, so
        both reach 59 words at T = 64
+
+Release 1.3
+-----------
+
+The plan for release 1.3, port B reads on demand, was reviewed before its RTL
+was written, by a reviewer who worked cases through the read rule with the
+macro's datasheet, behavioural model and Liberty. It found the pipeline sound
+for back-to-back takes and held words, and showed three faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P-1
+     - If readable ignored this cycle's take or flush, read_enable would stay
+       high for a cycle after the last word left, port B would read the empty
+       address, held would be set, and the next word written there would be
+       taken from the stale B_DOUT, unknown after power-up.
+     - high in the plan as written; absent from release 1.2's RTL
+     - the specification states readable's definition (it sees this cycle's
+       take and flush); held's set is qualified by rd_ready, the registered
+       nonzero word count; an assertion holds held to a waiting word.
+     - make rod-fifo-test, the FIFO unit test on the patched RTL, four-state
+       with the kit's SRAM model: drain and refill, a write at the edge at
+       which the FIFO empties, a flush with a word arriving, a reset in
+       mid-traffic, back-to-back takes, a held word taken, power-up with an
+       unknown B_DOUT and a random phase all pass, every word taken checked
+       (11,454 reads for 11,346 takes); make rod-rtl-faults: the planted
+       fault of this case (read_enable blind to the take, held's set
+       unqualified) fails the power-up phase with a read of the empty
+       address, and the other four planted faults are caught too
+   * - P-2
+     - rd_ready and read_enable have the same input, clock and reset, and
+       synthesis may merge them. Changing the merged register's input would
+       drop rd_ready after every untaken read, and the window would never
+       take the held word.
+     - medium
+     - the ECO stage follows the B_MEN and B_REN nets back to their register
+       and stops unless it is read_enable, apart from rd_ready, driving only
+       the four read pins and the next flop's scan input.
+     - the ECO stage's driver check on the rebuilt release 1.2 database: in
+       each FIFO read_enable and rd_ready are registers of their own, and
+       read_enable drives the four read pins through buffers and one scan
+       input; the locked testbench's twelve runs on the patched RTL pass
+       with 4.000 cycles per block in workload and dense
+   * - P-3
+     - Four core chains grow by one flop each, so release 1.2's scan
+       patterns fail in shift mode.
+     - low
+     - the claim of unchanged ports is limited to functional mode; the
+       specification and the interface give the new chain lengths.
+     - make rod-scan-shift on the ECO netlist: 8 chains traced (4,428 flops),
+       a lone one shifted through each, 627 flops on chains 0, 3, 4 and 5,
+       626 on chains 1 and 2, 533 and 135 on the link and config chains

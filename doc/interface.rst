@@ -591,3 +591,36 @@ REVISION value and behaviour at every port. Only the rated clocks change.
 The set times of STREAM_ERROR follow from the same formulas. At the grade's
 clocks a lone reserved header sets the flag 86.7 to 166.7 ns after its parse
 edge, and one parsed while a handshake is in flight within 533.3 ns.
+
+Release 1.3
+===========
+
+Release 1.3 reads the SRAM FIFOs' words on demand to save power. In
+functional mode (scan_en and scan_mode at 0) it has release 1.2's ports, pins,
+registers and rated clocks, and every port sees the same values in every
+cycle as in release 1.2. REVISION still reads 0x00000101, since firmware can
+tell no difference.
+
+In shift mode the scan chains differ: four core chains are one flop longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (scan_in and scan_out bit)
+     - Release 1.2
+     - Release 1.3
+   * - 0, 3, 4, 5
+     - 626
+     - 627
+   * - 1, 2
+     - 626
+     - 626
+   * - 6
+     - 533
+     - 533
+   * - 7
+     - 135
+     - 135
+
+Scan patterns for release 1.3 come from its own netlist; release 1.2's do not
+fit it.

@@ -883,3 +883,131 @@ windows beside their read data registers. The south band is 170 um high. The
 gap between the two SRAM columns is about 57 um and holds no rows, and the
 columns stand at least 8 um clear of the TopMetal1 straps. The starting
 utilization in the frozen outline is 38.4%, padding excluded.
+
+Release 1.3, port B reads on demand
+===================================
+
+Release 1.2 reads port B of both macros of a substream in every cycle in
+which the FIFO holds a word, because its read enable is registered a cycle
+ahead of the window's decision. In the workload run the window takes a word in
+about one cycle in seven, so most reads return a word that was read before,
+and the macros take 20.65 mW of the grade's 64.0 mW at the sign-off power
+check's corner. Release 1.3 reads each waiting word once. Its ports, register
+map, REVISION value (0x00000101), cycle relations, outline and pins are
+release 1.2's, and it is an ECO on the routed release 1.2 database, signed off
+as vdcm_edec_150_eco1.
+
+Why B_DOUT holds
+----------------
+
+In the operation table of the macro's datasheet (RM_IHPSG13_2P_256x32_c2_bm_bist
+datasheet, section "Operation Tables"), B_MEN low is a no-operation whatever
+B_REN and B_WEN are, and its timing diagrams (section "Timing Diagrams") show
+B_DOUT keeping the last word through a no-operation cycle. The kit's
+behavioural model drives B_DOUT only on a read. Port A never writes the word at
+the read pointer while it waits, since the write pointer stays word_count
+words ahead of it and the count stays below 256. A word that B_DOUT holds
+therefore stays valid until port B reads again.
+
+Read rule
+---------
+
+readable is release 1.2's: the FIFO holds a word after this cycle. It sees
+this cycle's write, take (rd_req) and flush, so rd_ready, its register, is
+high exactly while the word count is nonzero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Release 1.2
+     - Release 1.3
+   * - rd_ready (to the window)
+     - register of readable
+     - unchanged
+   * - held
+     - none
+     - register: set when port B read (read_enable) with rd_ready high and
+       the window did not take the word; kept while neither a take nor a
+       flush comes; cleared by a take, a flush and reset
+   * - read_enable (B_MEN and B_REN of both macros)
+     - register of readable
+     - register of readable and (rd_req or not (read_enable or held))
+   * - rd_addr, word_count, rd_valid, rd_data
+     - as now
+     - unchanged
+
+held means that B_DOUT holds the word at the read pointer. Its set is
+qualified by rd_ready, the registered nonzero word count, so a read of an
+empty FIFO can never mark a word as held. After a take the read pointer has
+moved and the next word is read at once, as in release 1.2. A word that
+arrives in an empty FIFO is read in the cycle after its write, the first in
+which the window may take it. Either way a word taken at edge t is on B_DOUT
+after edge t and in rd_data with rd_valid after edge t + 2, as in release 1.2,
+so every port sees release 1.2's values in every cycle in functional mode.
+
+Simulation-only assertions in the RTL state the rule apart from its
+equations: held only over a waiting word, rd_ready only with a read under way
+or a held word, read_enable only with a nonzero word count, and at most one
+port B read of an address between two takes, counted by a register of its own.
+
+Reads per word taken
+--------------------
+
+Each word is read once between reaching the read pointer and its take. The
+only other reads are of words that a flush or a reset drops before their take.
+Port B therefore reads about once per word taken, against about six per word
+in release 1.2's workload run. The run record of the ECO gives the measured
+figures.
+
+Scan chains
+-----------
+
+Each held register joins the core chain of its FIFO's read_enable register,
+just ahead of it, so four core chains grow by one flop and no chain end moves.
+The claim that every port sees release 1.2's values holds in functional mode
+only: release 1.2's scan patterns do not fit release 1.3, whose patterns come
+from its own netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Release 1.2
+     - Release 1.3
+   * - 0, 3, 4, 5
+     - core
+     - 626
+     - 627
+   * - 1, 2
+     - core
+     - 626
+     - 626
+   * - 6
+     - link
+     - 533
+     - 533
+   * - 7
+     - config
+     - 135
+     - 135
+
+The ECO
+-------
+
+The grade's sources, constraints, flow and sign-off configuration stay as they
+are, so make still builds release 1.2. The RTL change is a patch in
+eco/read_on_demand/, which make applies to a copy of the grade's sources. The
+ECO stage on the routed release 1.2 database first follows each macro's B_MEN
+and B_REN back through buffers to their register and stops unless it is
+read_enable, drives only the four read pins and the scan input of the next
+flop in its chain, and is a register apart from rd_ready. It then places each
+FIFO's held register and its five gates in free sites beside read_enable,
+changes read_enable's input, and stitches held into the chain. The window's
+take reaches the new gates as read_issued's input, rd_req and not flush,
+which equals rd_req wherever readable is high. read_enable's leaf net already
+drives the fanout limit of 8 flops, so held takes a leaf buffer of its own on
+the branch net that drives read_enable's leaf buffer, at the same depth and
+with no clock gate. Repair may add cells but moves none; the touched nets are
+routed again and the layout is filled.
