@@ -2,6 +2,9 @@
 # deliberate test fault: the last new flop of the config chain's ECO segment
 # is left out of the chain. the flop after the segment takes its scan input
 # from the one before it, so the left-out flop's scan output reaches nothing.
+# usage: eco_flop_off_chain.py NETLIST [AFTER LEFT_OUT], where the two name
+# registers (release 1.1's u_regs.cfg_rdata[5] and u_regs.stream_error by
+# default)
 
 import re
 import sys
@@ -20,6 +23,12 @@ def scan_input(text, instance):
 
 def main():
     path = sys.argv[1]
+    global AFTER, LEFT_OUT
+    if len(sys.argv) == 4:
+        AFTER = re.escape("\\" + sys.argv[2]) + r"\$\S*"
+        LEFT_OUT = re.escape("\\" + sys.argv[3]) + r"\$\S*"
+    elif len(sys.argv) != 2:
+        raise SystemExit("usage: eco_flop_off_chain.py NETLIST [AFTER LEFT_OUT]")
     with open(path) as handle:
         text = handle.read()
     _, _, behind = scan_input(text, LEFT_OUT)
@@ -27,7 +36,7 @@ def main():
     text = text[:start] + behind + text[end:]
     with open(path, "w") as handle:
         handle.write(text)
-    print(f"u_regs.cfg_rdata[5] takes its scan input from {behind.strip()} instead of {old.strip()}")
+    print(f"the flop after the segment takes its scan input from {behind.strip()} instead of {old.strip()}")
     return 0
 
 
