@@ -1,0 +1,263 @@
+include = ["signoff/vdcm_edec_150.limits.toml", "signoff/vdcm_edec_150.power.toml"]
+design = "build/eco/read_on_demand/src/design.json"
+patience = 4
+
+# release 1.3: release 1.2 with port B of the SRAMs read on demand, an ECO on
+# the routed release 1.2 layout. make rod-sources writes the patched design
+# file, and make rod-layout the layout. the grade's constraints and supply
+# feed points serve unchanged
+[vars]
+layout = "build/eco/read_on_demand/layout"
+
+[files]
+synth = "build/eco/read_on_demand/synth/vdcm_edec.v"
+def = "$layout/vdcm_edec.def"
+gds = "$layout/vdcm_edec.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the kit's own technology LEF, whose TopVia1 rule keeps the Metal5 enclosure
+# that the DRC deck asks for; the layout is made with it
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["grade150/constraints/vdcm_edec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["grade150/constraints/vdcm_edec_shift.sdc"]
+
+# shift mode ports
+# the functional ports only follow the shifting flops in shift, so they keep their functional budgets
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the tester drives and strobes the scan ports beside the register port at the same 25 MHz,
+# so they take its 18 ns budget in shift. in func nothing reads them, and a nominal 1 ns keeps them timed
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+# crossings
+# release 1.1's
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.rd_gray", "u_link_fifo.wr_gray", "u_regs.pic_ack", "u_regs.start_req", "u_sequencer.busy", "u_sequencer.pic_req", "u_sequencer.start_ack", "u_error.err_req", "u_regs.err_ack"]
+reason = "Gray pointers of the link FIFO, and the single-bit request and acknowledge levels of the start, picture and stream error handshakes and the busy level, which also opens the link FIFO, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_busy.sync_q2", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_err_req.sync_q2", "u_regs.err_ack", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO, withdraws a start request through a synchronizer in the config domain, clears the config domain's BUSY synchronizer, which a config reset leaves running, and clears the register file's side of the stream error request with the request, whose input is low when the reset is released"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg.sync_q1", "u_rst_cfg.sync_q2"]
+reason = "the config reset is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_busy.sync_q2", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_err_req.sync_q2", "u_regs.err_ack", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the link reset is released through the link and core reset synchronizers, since it also holds the core, sets the LINK_RESET status and withdraws a start request through synchronizers in the config domain, clears the config domain's BUSY synchronizer, and clears the register file's side of the stream error request with the request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_cfg.sync_q2"]
+to = ["u_sync_pic_ack.sync_q1", "u_sync_pic_ack.sync_q2", "u_sync_start_req.sync_q1", "u_sync_start_req.sync_q2", "u_error.u_sync_err_ack.sync_q1", "u_error.u_sync_err_ack.sync_q2"]
+reason = "a config reset also clears the core-side synchronizers of the start, picture and stream error handshakes, so that both sides of these crossings are held in reset together; the stream error request itself is kept and delivered after the config reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cm_picture_slices", "u_regs.cm_slice_blocks", "u_regs.cm_fill_target"]
+reason = "the committed set is held still from the core's picture request to the end of the acknowledge, and the core copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.g_entry[*].word"]
+reason = "link FIFO entries are read only once the synchronized Gray write pointer shows them written, and are not written again until the synchronized read pointer has passed them"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable bit above bit 15; the register port is 32 bits wide as the interface specifies"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; in the RTL scan_out is tied low and scan_in is unread"
+
+# frozen release 1.2 layout
+# the start is the release 1.2 DEF, since the sign-off command's reader does
+# not take the database of the flow's newer schema. every start cell other
+# than the filler is fixed through the ECO
+[frozen]
+start = "build/grade150/layout/final/vdcm_edec.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO removes the filler cells to free the sites beside each FIFO's read_enable register, and fills the layout again after routing. the check leaves filler cells out of its counts, and an except entry that matches no change fails it, so the filler cells have none"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# the budget is derived in the ECO's run record: per FIFO the held register,
+# its five gates, a clock leaf buffer, an inverter for each of the five
+# signals taken whose copies of that polarity are all at the fanout limit,
+# and two repeater or hold cells
+[[goal]]
+figure = "cells_added"
+max = 56
+
+# power at the workload's activity, at the power check's corner
+[[goal]]
+figure = "macro_power_mw"
+max = 8
+
+[[goal]]
+figure = "power_mw"
+max = 52
+
+# planted faults
+# release 1.2's, on the ECO layout, and two of the ECO's own: a held register
+# left out of its scan chain, and the reads per word taken of release 1.2's
+# read rule
+[[fault]]
+name = "trunk_on_metal3"
+build = "python3 tests/faults/trunk_on_metal3.py build/eco/read_on_demand/layout/vdcm_edec.def"
+command = "python3 checks/clock_trunks.py build/eco/read_on_demand/layout/vdcm_edec.def"
+says = "by layer Metal3 1"
+release = true
+
+[[fault]]
+name = "padding_neighbour"
+build = "python3 tests/faults/padding_neighbour.py build/eco/read_on_demand/layout/vdcm_edec.def"
+command = "python3 checks/padding.py build/eco/read_on_demand/layout/vdcm_edec.def"
+says = "no free site on the right"
+release = true
+
+[[fault]]
+name = "reserved_track_wire"
+build = "python3 tests/faults/reserved_track_wire.py build/eco/read_on_demand/layout/vdcm_edec.def"
+command = "python3 checks/reserved_tracks.py build/eco/read_on_demand/layout/vdcm_edec.def"
+says = "near the reserved track"
+release = true
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "make --no-print-directory -f tests/faults/faults.mk weak-clock-buffer FAULT_DB=build/eco/read_on_demand/layout/vdcm_edec.odb"
+command = "make --no-print-directory rod-clock-skew"
+says = "over the limit"
+needs = ["build/eco/read_on_demand/layout/vdcm_edec.odb"]
+release = true
+
+[[fault]]
+name = "scan_swapped"
+build = "python3 tests/faults/scan_swapped.py build/eco/read_on_demand/layout/vdcm_edec_final.v"
+command = "make --no-print-directory rod-scan-shift"
+says = "SCAN TRACE FAIL"
+needs = ["build/eco/read_on_demand/layout/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/eco/read_on_demand/layout/vdcm_edec_final.v"
+command = "make --no-print-directory rod-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/eco/read_on_demand/layout/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "abstract_closed_track"
+build = "python3 tests/faults/abstract_closed_track.py build/eco/read_on_demand/views/vdcm_edec.lef"
+command = "python3 checks/abstract.py build/eco/read_on_demand/views/vdcm_edec.lef build/eco/read_on_demand/layout/vdcm_edec.def"
+says = "reserved Metal5 tracks from y"
+needs = ["build/eco/read_on_demand/layout/vdcm_edec.def", "build/eco/read_on_demand/views/vdcm_edec.lef"]
+release = true
+
+[[fault]]
+name = "crossing_old_period"
+build = "python3 tests/faults/crossing_old_period.py grade150/constraints/vdcm_edec_crossings.sdc"
+command = "make --no-print-directory rod-crossing-bounds"
+says = "is bounded at 8.695 ns"
+needs = ["build/eco/read_on_demand/layout/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "read_enable_from_decision"
+build = "python3 tests/faults/eco_rewire.py build/eco/read_on_demand/layout/vdcm_edec.def u_fifo0.u_sram_lo.u_macro B_MEN 'u_fifo0.read_issued$_DFF_PP0_' D"
+command = "python3 checks/sram_pins.py build/eco/read_on_demand/layout/vdcm_edec.def"
+says = "B_MEN: driven through logic"
+release = true
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/eco/read_on_demand/layout/vdcm_edec.def"
+command = "python3 checks/pins.py build/eco/read_on_demand/layout/vdcm_edec.def build/grade150/views/vdcm_edec.lef"
+says = "pin out_valid:"
+needs = ["build/grade150/views/vdcm_edec.lef"]
+release = true
+
+[[fault]]
+name = "held_off_chain"
+build = "python3 tests/faults/eco_flop_off_chain.py build/eco/read_on_demand/layout/vdcm_edec_final.v u_fifo0.read_enable u_fifo0.held"
+command = "make --no-print-directory rod-scan-shift ROD_SCAN_SHIFT_DIR=build/faults/rod_scan_shift"
+says = "SCAN TRACE FAIL"
+needs = ["build/eco/read_on_demand/layout/vdcm_edec_final.v"]
+release = true
