@@ -63,22 +63,26 @@ flow-check: $(PLACE_DB)
 	grep -E 'findings|macros:|supply faults|FLOW CHECK' $(FLOW_CHECK_DIR)/check.log
 
 # continuous integration
-# release 1.0 and the patched sources of release 1.1 on one side, and the
-# 150 MHz grade on the other, side by side: the function checks with mutants
-# and coverage, the flow through placement with its checks, equivalence of the
-# placed netlist, the early sign-off run on the placed DEF, and the four-state,
-# lane and scan shift checks. the patched and the grade's sources are written
-# first, so that the two sides never write the same stamp
-.PHONY: ci-releases ci-grade
+# release 1.0 and the patched sources of release 1.1 on one side, the 150 MHz
+# grade on another, and release 1.3's patched sources on a third, side by
+# side: the function checks with mutants and coverage, the flow through
+# placement with its checks, equivalence of the placed netlist, the early
+# sign-off run on the placed DEF, and the four-state, lane and scan shift
+# checks; for release 1.3 its FIFO unit test and the port B reads per word
+# taken. every patched source folder is written first, so that the sides
+# never write the same stamp
+.PHONY: ci-releases ci-grade ci-rod
 ci:
-	$(MAKE) --no-print-directory eco-sources grade-sources
+	$(MAKE) --no-print-directory eco-sources grade-sources rod-sources
 	@mkdir -p build/ci
 	status=0; \
 	$(MAKE) --no-print-directory ci-releases > build/ci/releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory ci-grade > build/ci/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-rod > build/ci/rod.log 2>&1 & rod=$$!; \
 	wait $$releases || { status=1; echo "releases: FAIL"; }; \
 	wait $$grade || { status=1; echo "grade: FAIL"; }; \
-	tail -n 25 build/ci/releases.log build/ci/grade.log; \
+	wait $$rod || { status=1; echo "release 1.3: FAIL"; }; \
+	tail -n 25 build/ci/releases.log build/ci/grade.log build/ci/rod.log; \
 	exit $$status
 
 ci-releases:
@@ -98,12 +102,21 @@ ci-grade:
 	$(MAKE) grade-xcheck grade-lane-test grade-scan-shift GRADE_SCAN_SHIFT_NETLIST=$(GRADE_PLACED_NETLIST)
 	$(MAKE) grade-occupancy GRADE_MODELS=build/signoff/ci_150/bench/models.sv
 
+# the sources are taken as written, so that this side checks no stamp that
+# the grade's side checks too
+ci-rod:
+	signoff run signoff/$(ROD_CONFIG).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150_eco1
+	$(MAKE) -o $(ROD_SOURCES) rod-fifo-test rod-rtl-faults
+	$(MAKE) -o $(ROD_SOURCES) rod-reads-per-take ROD_MODELS=build/signoff/ci_150_eco1/bench/models.sv
+
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO
-# on that database, and the 150 MHz grade from its own RTL, renews the IR-drop
-# feed points from the final DEFs, writes every release's views, and runs the
-# checks of each routed layout, the three sign-off configurations side by
-# side, and the project's own scripts on each final netlist
+# on that database, the 150 MHz grade from its own RTL, and release 1.3 by its
+# ECO on the grade's database; renews the IR-drop feed points from the final
+# DEFs, writes every release's views, and runs the checks of each routed
+# layout, the four sign-off configurations side by side, the project's own
+# scripts on each final netlist, and the port trace compare of releases 1.2
+# and 1.3
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
 .PHONY: signoff power-sources final-netlist
 
@@ -119,25 +132,27 @@ final-netlist: $(FINAL_GDS)
 # which is renewed in a run of its own: SIGNOFF_OPTIONS=--record, or --record
 # with --only on the checks whose figures are recorded
 SIGNOFF_OPTIONS ?= --release
-signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views grade-power-sources grade-netlist grade-views
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE) $(ROD_CONFIG)
+signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views grade-power-sources grade-netlist grade-views \
+    rod-synth rod-netlist rod-views
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) > build/signoff/$(DESIGN).log 2>&1 & \
-	release=$$!; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j 5 $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_eco1 > build/signoff/$(DESIGN)_eco1.log 2>&1 & \
-	eco=$$!; \
-	signoff run signoff/$(GRADE).toml -j 5 $(SIGNOFF_OPTIONS) --out build/signoff/$(GRADE) > build/signoff/$(GRADE).log 2>&1 & \
-	grade=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	wait $$grade || status=1; \
-	tail -1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log build/signoff/$(GRADE).log; \
+	$(MAKE) --no-print-directory rod-checks || status=1; \
+	pids=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$config \
+	        > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -1 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).log); \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	$(MAKE) --no-print-directory grade-occupancy GRADE_MODELS=build/signoff/$(GRADE)/bench/models.sv || status=1; \
+	$(MAKE) --no-print-directory rod-trace-compare ROD_MODELS=build/signoff/$(ROD_CONFIG)/bench/models.sv || status=1; \
 	exit $$status
 
 # hand-off views

@@ -261,3 +261,11 @@ command = "make --no-print-directory rod-scan-shift ROD_SCAN_SHIFT_DIR=build/fau
 says = "SCAN TRACE FAIL"
 needs = ["build/eco/read_on_demand/layout/vdcm_edec_final.v"]
 release = true
+
+[[fault]]
+name = "read_rule_of_release_1_2"
+build = "cp build/grade150/src/rtl/substream_fifo.sv build/eco/read_on_demand/src/rtl/substream_fifo.sv"
+command = "make --no-print-directory -o build/eco/read_on_demand/src/design.json -o build/grade150/src/rtl/vdcm_edec.sv rod-reads-per-take ROD_MODELS=build/signoff/vdcm_edec_150_eco1/bench/models.sv"
+says = "READS PER TAKE FAIL"
+needs = ["build/eco/read_on_demand/src/rtl/substream_fifo.sv", "build/grade150/src/rtl/substream_fifo.sv", "build/signoff/vdcm_edec_150_eco1/bench/models.sv"]
+release = true
