@@ -107,7 +107,7 @@ ci-grade:
 ci-rod:
 	signoff run signoff/$(ROD_CONFIG).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150_eco1
 	$(MAKE) -o $(ROD_SOURCES) rod-fifo-test rod-rtl-faults
-	$(MAKE) -o $(ROD_SOURCES) rod-reads-per-take ROD_MODELS=build/signoff/ci_150_eco1/bench/models.sv
+	$(MAKE) -o $(ROD_SOURCES) rod-reads-per-take
 
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO
@@ -152,7 +152,7 @@ signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views g
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	$(MAKE) --no-print-directory grade-occupancy GRADE_MODELS=build/signoff/$(GRADE)/bench/models.sv || status=1; \
-	$(MAKE) --no-print-directory rod-trace-compare ROD_MODELS=build/signoff/$(ROD_CONFIG)/bench/models.sv || status=1; \
+	$(MAKE) --no-print-directory rod-trace-compare || status=1; \
 	exit $$status
 
 # hand-off views

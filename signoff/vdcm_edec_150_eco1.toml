@@ -265,7 +265,7 @@ release = true
 [[fault]]
 name = "read_rule_of_release_1_2"
 build = "cp build/grade150/src/rtl/substream_fifo.sv build/eco/read_on_demand/src/rtl/substream_fifo.sv"
-command = "make --no-print-directory -o build/eco/read_on_demand/src/design.json -o build/grade150/src/rtl/vdcm_edec.sv rod-reads-per-take ROD_MODELS=build/signoff/vdcm_edec_150_eco1/bench/models.sv"
+command = "make --no-print-directory -o build/eco/read_on_demand/src/design.json -o build/grade150/src/rtl/vdcm_edec.sv rod-reads-per-take"
 says = "READS PER TAKE FAIL"
-needs = ["build/eco/read_on_demand/src/rtl/substream_fifo.sv", "build/grade150/src/rtl/substream_fifo.sv", "build/signoff/vdcm_edec_150_eco1/bench/models.sv"]
+needs = ["build/eco/read_on_demand/src/rtl/substream_fifo.sv", "build/grade150/src/rtl/substream_fifo.sv", "build/eco/read_on_demand/bench_models.sv"]
 release = true
