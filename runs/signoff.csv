@@ -33,6 +33,23 @@ vdcm_edec_150,setup_slack_ns,0.423307
 vdcm_edec_150,synth_cells,31271
 vdcm_edec_150,timed_endpoints,21362
 vdcm_edec_150,wire_length_um,2.60321e+06
+vdcm_edec_150_eco1,bench_cycles_per_block,4
+vdcm_edec_150_eco1,bench_dense_cycles_per_block,4
+vdcm_edec_150_eco1,bench_link_words_per_block,3.235
+vdcm_edec_150_eco1,bench_picture_cycles_per_block,4.234
+vdcm_edec_150_eco1,cell_area_um2,621416
+vdcm_edec_150_eco1,core_area_um2,3.36413e+06
+vdcm_edec_150_eco1,die_area_um2,3.44579e+06
+vdcm_edec_150_eco1,excepted_endpoints,526
+vdcm_edec_150_eco1,exceptions,27
+vdcm_edec_150_eco1,hold_slack_ns,0.133587
+vdcm_edec_150_eco1,max_delays_ns,54.999
+vdcm_edec_150_eco1,period_ns,6.666
+vdcm_edec_150_eco1,power_mw,45.6524
+vdcm_edec_150_eco1,setup_slack_ns,0.418888
+vdcm_edec_150_eco1,synth_cells,30985
+vdcm_edec_150_eco1,timed_endpoints,21382
+vdcm_edec_150_eco1,wire_length_um,2.6042e+06
 vdcm_edec_eco1,bench_cycles_per_block,4
 vdcm_edec_eco1,bench_dense_cycles_per_block,4
 vdcm_edec_eco1,bench_link_words_per_block,3.236
