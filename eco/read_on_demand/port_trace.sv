@@ -24,6 +24,7 @@ module port_trace (
   input logic [7:0]   macro_clock,
   input logic [7:0]   macro_enable,
   input logic [7:0]   macro_read_enable,
+  input logic [7:0]   macro_write_enable,
   input logic [3:0]   fifo_clock,
   input logic [3:0]   fifo_take
 );
@@ -86,14 +87,17 @@ module port_trace (
     cfg_last = clk_cfg;
   end
 
-  // port B reads at the macro pins and words taken
+  // port B reads and port A writes at the macro pins, and words taken
   longint macro_reads [8];
+  longint macro_writes [8];
   longint fifo_takes [4];
   longint core_cycles = 0;
 
   initial begin
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < 8; index++) begin
       macro_reads[index] = 0;
+      macro_writes[index] = 0;
+    end
     for (int index = 0; index < 4; index++)
       fifo_takes[index] = 0;
   end
@@ -102,6 +106,8 @@ module port_trace (
     always @(posedge macro_clock[m]) begin
       if ($sampled(macro_enable[m]) === 1'b1 && $sampled(macro_read_enable[m]) === 1'b1)
         macro_reads[m]++;
+      if ($sampled(macro_write_enable[m]) === 1'b1)
+        macro_writes[m]++;
     end
   end
 
@@ -132,6 +138,9 @@ module port_trace (
         for (int f = 0; f < 4; f++)
           $fwrite(counts_file, "fifo%0d reads_lo %0d reads_hi %0d takes %0d\n",
                   f, macro_reads[2 * f], macro_reads[2 * f + 1], fifo_takes[f]);
+        for (int f = 0; f < 4; f++)
+          $fwrite(counts_file, "fifo%0d writes_lo %0d writes_hi %0d\n",
+                  f, macro_writes[2 * f], macro_writes[2 * f + 1]);
         $fclose(counts_file);
       end
     end
@@ -154,6 +163,14 @@ bind vdcm_edec port_trace u_port_trace (
                        u_fifo2.u_sram_hi.u_macro.B_REN, u_fifo2.u_sram_lo.u_macro.B_REN,
                        u_fifo1.u_sram_hi.u_macro.B_REN, u_fifo1.u_sram_lo.u_macro.B_REN,
                        u_fifo0.u_sram_hi.u_macro.B_REN, u_fifo0.u_sram_lo.u_macro.B_REN}),
+  .macro_write_enable ({u_fifo3.u_sram_hi.u_macro.A_MEN & u_fifo3.u_sram_hi.u_macro.A_WEN,
+                        u_fifo3.u_sram_lo.u_macro.A_MEN & u_fifo3.u_sram_lo.u_macro.A_WEN,
+                        u_fifo2.u_sram_hi.u_macro.A_MEN & u_fifo2.u_sram_hi.u_macro.A_WEN,
+                        u_fifo2.u_sram_lo.u_macro.A_MEN & u_fifo2.u_sram_lo.u_macro.A_WEN,
+                        u_fifo1.u_sram_hi.u_macro.A_MEN & u_fifo1.u_sram_hi.u_macro.A_WEN,
+                        u_fifo1.u_sram_lo.u_macro.A_MEN & u_fifo1.u_sram_lo.u_macro.A_WEN,
+                        u_fifo0.u_sram_hi.u_macro.A_MEN & u_fifo0.u_sram_hi.u_macro.A_WEN,
+                        u_fifo0.u_sram_lo.u_macro.A_MEN & u_fifo0.u_sram_lo.u_macro.A_WEN}),
   .fifo_clock ({u_fifo3.clk, u_fifo2.clk, u_fifo1.clk, u_fifo0.clk}),
   .fifo_take ({u_fifo3.rd_req, u_fifo2.rd_req, u_fifo1.rd_req, u_fifo0.rd_req})
 );

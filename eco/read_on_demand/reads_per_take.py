@@ -4,6 +4,7 @@ import re
 import sys
 
 FIFO_LINE = re.compile(r"fifo([0-3]) reads_lo (\d+) reads_hi (\d+) takes (\d+)")
+WRITES_LINE = re.compile(r"fifo([0-3]) writes_lo (\d+) writes_hi (\d+)")
 CYCLES_LINE = re.compile(r"core_cycles (\d+)")
 
 
@@ -20,10 +21,20 @@ def read_counts(path):
 
     cycles = None
     fifos = {}
+    writes = {}
     for number, line in enumerate(lines, start=1):
         fifo = FIFO_LINE.fullmatch(line.strip())
+        written = WRITES_LINE.fullmatch(line.strip())
         total = CYCLES_LINE.fullmatch(line.strip())
-        if fifo:
+        if written:
+            index, writes_lo, writes_hi = (int(value) for value in written.groups())
+            if index in writes:
+                raise CountsError(f"{path}:{number}: fifo{index} writes given twice")
+            # both macros of a FIFO share one write enable
+            if writes_lo != writes_hi:
+                raise CountsError(f"{path}:{number}: fifo{index} macros written {writes_lo} and {writes_hi} times")
+            writes[index] = writes_lo
+        elif fifo:
             index, reads_lo, reads_hi, takes = (int(value) for value in fifo.groups())
             if index in fifos:
                 raise CountsError(f"{path}:{number}: fifo{index} given twice")
@@ -40,10 +51,12 @@ def read_counts(path):
         raise CountsError(f"{path}: no core cycle count")
     if sorted(fifos) != [0, 1, 2, 3]:
         raise CountsError(f"{path}: counts for fifo{sorted(set(range(4)) - set(fifos))} missing")
+    if sorted(writes) != [0, 1, 2, 3]:
+        raise CountsError(f"{path}: write counts for fifo{sorted(set(range(4)) - set(writes))} missing")
     for index, (_, takes) in fifos.items():
         if takes == 0:
             raise CountsError(f"{path}: fifo{index} took no word")
-    return cycles, fifos
+    return cycles, fifos, writes
 
 
 def main():
@@ -53,7 +66,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        cycles, fifos = read_counts(args.counts)
+        cycles, fifos, writes = read_counts(args.counts)
     except CountsError as error:
         print(f"READS PER TAKE ERROR: {error}")
         return 1
@@ -67,7 +80,9 @@ def main():
     takes = sum(takes for _, takes in fifos.values())
     ratio = reads / takes
     print(f"{'total':<8}{reads:>8}{takes:>8}{ratio:>12.3f}")
-    print(f"{cycles} core cycles, {2 * reads / cycles:.2f} macro reads per cycle")
+    written = sum(writes.values())
+    print(f"{cycles} core cycles, {2 * reads / cycles:.2f} macro reads and {2 * written / cycles:.2f} macro writes "
+          f"per cycle")
 
     if ratio > args.max:
         print(f"READS PER TAKE FAIL: {ratio:.3f} above {args.max}")
