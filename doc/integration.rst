@@ -404,3 +404,37 @@ place in the chip with these changes.
    * - power
      - given in the release notes at the grade's clocks; the IR-drop feed
        points are release 1.1's, since the supply pins are
+
+Release 1.3, port B reads on demand
+===================================
+
+``make rod-views`` writes every view of release 1.3 into
+build/eco/read_on_demand/views from the ECO's layout, with the same files and
+uses as above, and ``make signoff`` builds them with the rest. Release 1.3
+takes release 1.2's place in the chip with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - ports, pins, pin order, outline, keep-out
+     - release 1.2's; the LEF abstract's pins equal release 1.2's
+       (checks/pins.py: 0 differences, 337 pins)
+   * - clocks, port budgets, register map, REVISION
+     - release 1.2's; REVISION reads 0x00000101
+   * - behaviour in functional mode
+     - every port sees release 1.2's values in every cycle (the port trace
+       compare of the twelve testbench runs)
+   * - scan chains
+     - chains 0, 3, 4 and 5 have 627 flops, one more than in release 1.2;
+       chains 1 and 2 626, the link chain 533, the config chain 135. Scan
+       patterns must come from release 1.3's netlist
+   * - power at the grade's clocks, workload run, typical corner
+     - 45.7 mW, of which the SRAMs 2.2 mW (release 1.2: 64.0 mW and
+       20.7 mW); static IR drop 0.45% on VDD and 0.54% on VSS with release
+       1.2's feed points
+   * - timing views
+     - the read-back with the kit's own Liberty is 0.194 ns under the
+       sign-off run at the func slow corner, as for release 1.2, and equal to
+       it with the Liberty that the sign-off command times with

@@ -2,6 +2,130 @@
 vdcm_edec releases
 =========================
 
+Release 1.3, port B reads on demand
+===================================
+
+Release 1.3 of vdcm_edec is release 1.2, the 150 MHz grade, with each SRAM
+FIFO's waiting word read once instead of in every cycle: a power ECO on the
+routed release 1.2 database. Its ports, pins, clocks, register map, REVISION
+value (0x00000101) and the values at every port in every cycle of functional
+mode are release 1.2's; four scan chains are one flop longer. Its sign-off
+level is vdcm_edec_150_eco1, whose configuration includes the grade's locked
+limits. The sign-off command's whole run with the record gave SIGNOFF PASS
+with 30 checks (runs/signoff-150-eco1-2026-12-21); the release-bar runs are
+in the README.
+
+What changed from release 1.2
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - read rule
+     - per FIFO a held register (B_DOUT holds the word at the read pointer);
+       read_enable takes readable and (rd_req or not (read_enable or held));
+       rd_ready, the read address and the data path are unchanged
+   * - assertions
+     - held only over a waiting word, rd_ready only with a read or a held
+       word, read_enable only with a nonzero word count, at most one port B
+       read of an address between two takes
+   * - layout
+     - 32 cells added on the routed release 1.2 layout (4 held registers, 20
+       gates, an inverter for a signal copy, 4 clock leaf buffers, 3 repair
+       buffers), none moved, removed or resized; 68 nets routed again
+   * - scan chains
+     - each held register just ahead of its FIFO's read_enable: chains 0, 3,
+       4 and 5 have 627 flops
+   * - sources
+     - eco/read_on_demand/: the RTL patch applied by make to a copy of the
+       grade's sources, the ECO stage, the FIFO unit test with planted
+       faults, the port trace compare, the reads per take script; grade150/
+       and signoff/vdcm_edec_150.toml are unchanged
+   * - sign-off
+     - signoff/vdcm_edec_150_eco1.toml: the release 1.2 DEF as frozen start,
+       goals of cells_moved and cells_removed 0, cells_added at most 56,
+       macro_power_mw at most 8 and power_mw at most 52, and twelve planted
+       faults, two of them its own (a held register off its chain, and
+       release 1.2's read rule under the reads per take script)
+
+Release 1.3 figures
+-------------------
+
+From the whole sign-off run with the record on the ECO layout of commit
+3a9a503 (runs/signoff-150-eco1-2026-12-21), unless the Source column names
+the project's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - power at the grade's clocks, workload run, typical corner
+     - 45.65 mW, of which the SRAMs 2.22 mW (release 1.2: 63.99 and 20.65 mW)
+     - sign-off run
+   * - port B reads per word taken, workload run
+     - 1.006 (release 1.2: 6.239); 1.01 reads and 1.04 writes per cycle over
+       the eight macros
+     - make rod-reads-per-take
+   * - setup slack, func, slow / typical / fast
+     - +0.419 / +1.211 / +1.661 ns
+     - sign-off run
+   * - hold slack, func, slow / typical / fast
+     - +0.407 / +0.272 / +0.134 ns
+     - sign-off run
+   * - setup slack, shift, slow
+     - +17.73 ns
+     - sign-off run
+   * - skew, clk_core / clk_link / clk_cfg; insertion, clk_core
+     - 0.314 / 0.061 / 0.020 ns; 0.961 to 1.276 ns
+     - checks/clock_skew.tcl
+   * - static IR drop
+     - 0.45% VDD, 0.54% VSS
+     - sign-off run
+   * - cells added, moved, removed
+     - 32 of a budget of 56; 0; 0
+     - sign-off run, goals
+   * - throughput, workload / dense / whole picture
+     - 4.000 / 4.000 / 4.234 cycles per block
+     - sign-off run, bench
+   * - port traces against release 1.2, twelve runs
+     - equal at every clock edge
+     - make rod-trace-compare
+   * - mutants caught, coverage
+     - 29 of 30, 19 of 20; 99.3% of lines, 98.2% of branches
+     - sign-off run
+   * - manufacturability checks
+     - 0 trunk wires below Metal4, 0 padding violations, 0 shapes on reserved
+       Metal5 tracks
+     - checks/
+   * - ECO netlist against the patched RTL
+     - EQUIVALENT
+     - make rod-eqcheck
+   * - read-back of the views, func slow setup
+     - +0.225 ns with the kit's Liberty, 0.194 ns under the sign-off run
+       (open, as for release 1.2); +0.419 ns with the sign-off command's
+       Liberty
+     - make rod-views
+
+Release 1.3 weaknesses
+----------------------
+
+- The ECO stage checks that read_enable is a register of its own driving
+  only the read pins; the fallback for a merged register that the plan
+  names, a new read_enable register moved onto the macro pins, is not
+  written, so on such a database the stage stops.
+- held's clock comes from a leaf buffer of its own on read_enable's branch,
+  not from read_enable's leaf net, which already drives the fanout limit of
+  8 flops.
+- The take reaches the new gates as read_issued's input, rd_req and not
+  flush; it equals rd_req only where readable is high, which is where the
+  read enable uses it, and the equivalence check proves the netlist equal to
+  the RTL.
+- Release 1.2's weaknesses other than the extra reads stand.
+
 Release 1.2, the 150 MHz grade
 ==============================
 

@@ -199,3 +199,21 @@ without the eight SRAMs (1,205,201 um2).
      - 0
      - 0
      - 620,915
+   * - `Release 1.3 ECO: port B reads on demand on the 1.2 layout <rod-eco-2026-12-21/record.rst>`__
+     - 3a9a503
+     - ECO stage on the routed release 1.2 database: 32 cells added, none moved; routed, filled, GDS
+     - +0.421 (flow's extraction)
+     - 0
+     - +0.140 (fast, flow's extraction)
+     - n/a
+     - 0 router violations
+     - 621,416
+   * - `Release 1.3: whole sign-off run with the record <signoff-150-eco1-2026-12-21/record.rst>`__
+     - 3a9a503 (layout), cc9953b (configuration), 426fd8c (record rows)
+     - GDS, whole sign-off with --record: SIGNOFF PASS, 30 checks; power 45.65 mW
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - 0
+     - 0
+     - 621,416

@@ -10,16 +10,37 @@ group of four samples per component per core cycle. It is one flat block on
 IHP SG13G2 with eight SRAM macros. Releases 1.0 and 1.1 run the core clock at
 115 MHz with RM_IHPSG13_2P_512x32_c2_bm_bist macros; release 1.2, the 150 MHz
 grade, runs it at 150 MHz with RM_IHPSG13_2P_256x32_c2_bm_bist macros in the
-same outline and pins.
+same outline and pins; release 1.3 is a power ECO on the routed grade that
+reads each waiting SRAM word once.
 
 ![layout by unit](doc/layout_units.png)
 
-**Status: release 1.2, the 150 MHz grade: SIGNOFF PASS with the release
-bars on its configuration; `make signoff` of all three releases from a fresh
-clone not yet run.** The sign-off command's release run on
-signoff/vdcm_edec_150.toml passed 31 checks in the func and shift modes at the
-slow, typical and fast corners, with the record check against a `--record`
-run of its own and all ten planted faults caught
+**Status: release 1.3, port B reads on demand: SIGNOFF PASS on its
+configuration in the whole run with the record; the release-bar runs are
+STATUS_RELEASE.** The sign-off command's whole run on
+signoff/vdcm_edec_150_eco1.toml passed 30 checks in the func and shift modes
+at the slow, typical and fast corners with every goal met: 45.65 mW at the
+grade's clocks against release 1.2's 63.99 mW, the SRAMs 2.22 mW against
+20.65 mW, 32 cells added, none moved or removed
+([sign-off run](runs/signoff-150-eco1-2026-12-21/record.rst),
+[ECO run](runs/rod-eco-2026-12-21/record.rst)).
+
+Release 1.3 is release 1.2 with a held register per SRAM FIFO that marks
+the word on the macro's read port, so that port B reads a waiting word once
+(1.006 reads per word taken in the workload run, against 6.239). In
+functional mode every port sees release 1.2's values in every cycle: the
+port traces of all twelve testbench runs are equal at every clock edge, and
+REVISION stays 0x00000101; four scan chains are one flop longer. The RTL
+change is a patch in eco/read_on_demand/ that make applies to a copy of the
+grade's sources, and eco/read_on_demand/eco.tcl edits the routed release 1.2
+database, which the grade's flow rebuilds from the committed files; grade150/
+and signoff/vdcm_edec_150.toml are unchanged. The FIFO unit test, four-state
+with the kit's SRAM model, checks every word and the read rule at the macro
+pins and catches five planted RTL faults ([release notes](doc/release_notes.rst)).
+
+Release 1.2, the 150 MHz grade, gave SIGNOFF PASS with the release bars on
+signoff/vdcm_edec_150.toml: 31 checks with the record check and all ten
+planted faults caught
 ([release-bar run](runs/signoff-150-release-2026-12-21/record.rst)).
 
 Release 1.2 is a new implementation of release 1.1 from its RTL, signed off as
@@ -95,7 +116,13 @@ ECO's cells are shown in its run record.
 
 ## Targets and results
 
-Release 1.2 figures are from the grade's sign-off runs on the layout of commit
+Release 1.3 figures are from its whole sign-off run with the record on the
+ECO layout of commit 3a9a503
+([record](runs/signoff-150-eco1-2026-12-21/record.rst)) and the project's own
+checks on that layout ([ECO run](runs/rod-eco-2026-12-21/record.rst)), unless
+the From column says otherwise; its planted faults were caught in a trial run
+of the fault check alone, and the release-bar runs are named in the status
+above. Release 1.2 figures are from the grade's sign-off runs on the layout of commit
 5087571, the whole run ([record](runs/signoff-150-2026-12-21/record.rst)) and
 the release-bar run with the same figures
 ([record](runs/signoff-150-release-2026-12-21/record.rst)), with the project's
@@ -104,38 +131,42 @@ own checks on that layout, unless the From column says otherwise. Release 1.1 fi
 clone of c42ff9d, and release 1.0 figures from the
 [release 1.0 run](runs/release-1.0/record.rst) in a fresh clone of cd8709a.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | From |
-|---|---|---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | release runs; the grade's release-bar run |
-| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | release runs |
-| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | release runs |
-| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | release runs |
-| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | 0.315 / 0.061 / 0.020 ns | checks/clock_skew.tcl |
-| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | 1.276 ns (core) | checks/clock_skew.tcl |
-| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | 0.45% VDD, 0.54% VSS | release runs |
-| clock trunk wires below Metal4 | 0 | 0 | 0 | 0 | checks/clock_trunks.py |
-| padding violations | 0 | 0 | 0 | 0 | checks/padding.py |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | 0 | checks/reserved_tracks.py |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
-| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
-| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | 31,279 after synthesis (estimate 34,000) | release runs; the grade's synthesis |
-| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
-| ECO: start cells moved, removed | 0 |  | 0, 0 |  | release 1.1 run, goals |
-| ECO: cells added | at most 83, the budget derived in the ECO's run record |  | 60 |  | release 1.1 run, goal |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
-| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | 99.3% / 98.2% | release runs |
-| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | pass, 8 chains (six of 626 flops, 533, 135) | make scan-shift, make eco-scan-shift, make grade-scan-shift |
-| no unknown control output after reset | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
-| ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | make eco-eqcheck |
-| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | checks/abstract.py in make views; checks/pins.py |
-| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | release runs; the grade's release-bar run |
-| 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns | | | 5.430 / 5.256 ns (16% / 20% under) | flow/report_loops.tcl on the grade's placement |
-| 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults | | | 0 faults (336 pins) | checks/sram_pins.py |
-| 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults | | | 0 faults (142 func, 121 shift) | checks/crossing_bounds.tcl |
-| 150 MHz grade: FIFO occupancy bound held and reached | pass | | | pass, 59 of T - 5 = 59 words at T = 64 | make grade-occupancy |
-| 150 MHz grade: final netlist equal to its RTL | proved | | | EQUIVALENT | make grade-eqcheck |
-| 150 MHz grade: pins and outline equal release 1.1's | 0 differences | | | 0 differences, 337 pins | checks/pins.py |
-| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | with the kit's Liberty 0.194 ns under at func slow setup (+0.229 against +0.423), open; with the sign-off's Liberty equal | make views-readback, make grade-views |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | From |
+|---|---|---|---|---|---|---|
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (whole run with the record) | release runs; the grade's release-bar run |
+| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | +0.419 ns (func, slow) | release runs |
+| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | +0.134 ns (fast) | release runs |
+| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | +17.73 ns | release runs |
+| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | 0.315 / 0.061 / 0.020 ns | 0.314 / 0.061 / 0.020 ns | checks/clock_skew.tcl |
+| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | 1.276 ns (core) | 1.276 ns (core) | checks/clock_skew.tcl |
+| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | 0.45% VDD, 0.54% VSS | 0.45% VDD, 0.54% VSS | release runs |
+| clock trunk wires below Metal4 | 0 | 0 | 0 | 0 | 0 | checks/clock_trunks.py |
+| padding violations | 0 | 0 | 0 | 0 | 0 | checks/padding.py |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | 0 | 0 | checks/reserved_tracks.py |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
+| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
+| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | 31,279 after synthesis (estimate 34,000) | 30,985 after the patched synthesis | release runs; the grade's synthesis |
+| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
+| ECO: start cells moved, removed | 0 |  | 0, 0 |  | 0, 0 | release 1.1 run, goals |
+| ECO: cells added | at most 83, the budget derived in the ECO's run record |  | 60 |  | 32 (budget 56) | release 1.1 run, goal |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
+| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | 99.3% / 98.2% | 99.3% / 98.2% | release runs |
+| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | pass, 8 chains (six of 626 flops, 533, 135) | pass, 8 chains (four of 627 flops, two of 626, 533, 135) | make scan-shift, make eco-scan-shift, make grade-scan-shift |
+| no unknown control output after reset | pass | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
+| ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | EQUIVALENT | make eco-eqcheck |
+| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | pass; pins equal release 1.2's | checks/abstract.py in make views; checks/pins.py |
+| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12 in a trial without the release bars, 2 of them its own | release runs; the grade's release-bar run |
+| 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns | | | 5.430 / 5.256 ns (16% / 20% under) | flow/report_loops.tcl on the grade's placement | | 
+| 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults | | | 0 faults (336 pins) | checks/sram_pins.py | | 0 faults (336 pins)
+| 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults | | | 0 faults (142 func, 121 shift) | checks/crossing_bounds.tcl | | 0 faults (142 func, 121 shift)
+| 150 MHz grade: FIFO occupancy bound held and reached | pass | | | pass, 59 of T - 5 = 59 words at T = 64 | make grade-occupancy | | 
+| 150 MHz grade: final netlist equal to its RTL | proved | | | EQUIVALENT | make grade-eqcheck | | 
+| 150 MHz grade: pins and outline equal release 1.1's | 0 differences | | | 0 differences, 337 pins | checks/pins.py | | 0 differences, 337 pins
+| release 1.3: power at the grade's clocks, workload run | power_mw at most 52, macro_power_mw at most 8 (the configuration's goals) | | | 64.0 mW, SRAMs 20.7 mW | 45.7 mW, SRAMs 2.2 mW | sign-off runs |
+| release 1.3: port B reads per word taken, workload run | at most 1.1 | | | 6.239 | 1.006 | make rod-reads-per-take |
+| release 1.3: port trace against release 1.2, twelve runs | equal at every clock edge | | | | equal | make rod-trace-compare |
+| release 1.3: FIFO unit test and its planted faults | pass, each fault caught | | | fails (second reads) | pass, 5 of 5 caught | make rod-fifo-test, make rod-rtl-faults |
+| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | with the kit's Liberty 0.194 ns under at func slow setup (+0.229 against +0.423), open; with the sign-off's Liberty equal | with the kit's Liberty 0.194 ns under at func slow setup (+0.225 against +0.419), open; with the sign-off's Liberty equal | make views-readback, make grade-views |
 
 The size check's bar in the limits is twice the requirements' estimate of
 about 31,000 cells, so the size target is judged by the figure in the table;
@@ -179,15 +210,22 @@ whose bounds follow the periods, the floorplan with release 1.1's outline,
 pins and supply pins, placement, clock trees, routing, GDS, views, the
 grade's own checks (pins, SRAM read port, crossing bounds) each seen to fail
 on a planted fault, its sign-off configuration with eleven planted faults, and
-make ci and make signoff with the grade beside the releases.
+make ci and make signoff with the grade beside the releases. For release
+1.3: the specification's and interface's release 1.3 sections, review rows
+P-1 to P-3 with their covers, the RTL patch with its assertions, the locked
+testbench's twelve runs at the grade's clocks with release 1.2's cycles per
+block, the port trace compare, the FIFO unit test with five planted faults,
+the reads per take script, the ECO stage with its driver check, clock and
+chain reports, the ECO's checks (rules, floorplan, pins, SRAM pins, crossing
+bounds, skew, scan shift, four-state, equivalence), views, the sign-off
+configuration with its goals and twelve planted faults, the whole sign-off
+run with the record, and make ci and make signoff with release 1.3 beside
+the others.
 
-Open: `make signoff` from a fresh clone with an empty build folder, which
-rebuilds the three layouts and runs all three configurations with the release
-bars, was not run for release 1.2; the grade's configuration passed the
-release bars on the layout that its flow builds, and make ci passed on a clean
-clone of d6179e9 in 28.5 minutes. The grade's hand-off views read back 0.194 ns under its sign-off run at
+Open: OPEN_RELEASE_RUN The hand-off views of releases 1.2 and 1.3 read back 0.194 ns under their sign-off runs at
 the func slow corner with the kit's own Liberty (+0.229 ns against +0.423 ns
-on the same path, a lane group field register), against release 1.1's
+for release 1.2, +0.225 against +0.419 ns for release 1.3, on the same path, a
+lane group field register), against release 1.1's
 tolerance of 0.065 ns. The same read-back with the flow platform's Liberty,
 which the sign-off command times with, gives the sign-off figures exactly
 (+0.423 / +0.407 ns slow, +1.662 / +0.133 ns fast), so the views and their
@@ -195,11 +233,23 @@ parasitics are true and the whole difference is the Liberty revision; setup
 stays positive with either. Both stand in signoff/pending under keys of the project's own, since the
 sign-off command judges neither.
 
+Known weaknesses of release 1.3: the ECO stage's driver check stops on a
+database where read_enable and rd_ready are one register, and the fallback
+that the plan names for that case (a read_enable register of its own moved
+onto the macro pins) is not written, since the rebuilt release 1.2 database
+does not need it; held's clock comes from a leaf buffer of its own on
+read_enable's branch net, not from read_enable's leaf, which already drives
+the fanout limit of 8 flops; the take reaches the new gates as read_issued's
+input (rd_req and not flush), which equals rd_req wherever the read enable
+uses it; repair split a flush copy whose new buffer also drives a scan input
+about 150 um away; the trace compare runs two-state, so it never sees an
+unknown value, and the power-up case with an unknown B_DOUT is covered by
+the four-state FIFO unit test alone.
+
 Known weaknesses of release 1.2: the registered read enable reads the SRAM
 in every cycle that the FIFO holds a word, so port B reads about six times as
-often as the window takes words (85% against 14% of cycles per FIFO in the
-workload run), which costs about 19 to 21 mW at the slow corner; a read hint
-from the window's prefetch state would save most of it and was not made.
+often as the window takes words (6.239 reads per word taken in the workload
+run), which release 1.3 removes.
 The lane loop meets its 15% target by synthesis at the grade's clock alone;
 a restructured window (decoded fill, pre-merged leading bits, registered
 ready) shortened the component loops by a further 6% at placement for 20%
@@ -244,9 +294,10 @@ four passes to meet every phase bin.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, GDS and ECO stages (OpenROAD Tcl, KLayout Python), make rules |
 | checks/ | manufacturability, floorplan, scan and skew checks |
-| signoff/ | sign-off configurations of releases 1.0, 1.1 and 1.2 and the specification's limits |
+| signoff/ | sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3 and the specification's limits |
 | eco/stream_error/ | release 1.1: patches to a copy of the sources, the ECO stage, its budget and pictures |
 | grade150/ | release 1.2, the 150 MHz grade: its modules laid over release 1.1's RTL, constraints, floorplan and flow settings, design file, make rules and bench scripts |
+| eco/read_on_demand/ | release 1.3: the RTL patch to a copy of the grade's sources, the ECO stage, FIFO unit test and planted faults, port trace compare, reads per take, budget and pictures |
 | tools/ | tool-specific scripts, make include, versions: see tools/README.rst |
 | doc/ | specification, interface, integration notes, design review, balance model check |
 | runs/ | table of runs and a record of each run that decided something |
@@ -262,20 +313,22 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs, for release 1.0 and the patched sources of release 1.1 on one side
-and for the 150 MHz grade on the other, side by side, the sign-off command's
+It runs, for release 1.0 and the patched sources of release 1.1 on one side,
+for the 150 MHz grade on another and for release 1.3's patched sources on a
+third, side by side, the sign-off command's
 lock, design, bench, mutants and coverage checks, the flow
 through placement with its checks (unconstrained endpoints, SDC names that match
 nothing, illegal macros, unconnected supplies, padding, reserved tracks,
 floorplan and scan targets), the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the four-state check and the lane unit
-test, and for the grade also the crossing bound, scan shift and occupancy
-checks. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
+test, for the grade also the crossing bound, scan shift and occupancy
+checks, and for release 1.3 the FIFO unit test with its planted faults and
+the port B reads per word taken. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
 `make views` (the hand-off views, the abstract check and the read-back),
-`make signoff` (the three layouts rebuilt to GDS, every release's hand-off
-views, the routed layouts' checks, the three sign-off configurations with the
-release bars and planted faults, and the scan shift, four-state, lane and
-occupancy checks;
+`make signoff` (the three layouts and release 1.3's ECO rebuilt to GDS, every
+release's hand-off views, the routed layouts' checks, the four sign-off
+configurations with the release bars and planted faults, and the scan shift,
+four-state, lane, occupancy and port trace checks;
 the release run compares its figures with runs/signoff.csv, which
 `SIGNOFF_OPTIONS=--record` renews in a run of its own),
 `make unit-picture`, `make path-excerpt`, `make model`, `make cases`.
@@ -292,7 +345,13 @@ Release 1.2: `make grade-sources`, `make grade-synth`, `make grade-place`,
 floorplan, pins against release 1.1's abstract, SRAM read port, crossing
 bounds, skew, scan shift, four-state, lane and equivalence checks), `make
 grade-views`, `make grade-occupancy`, and `grade150/bench.sh` to run the
-locked testbench at the grade's clocks on an RTL folder; `make signoff`
-builds and checks all three.
+locked testbench at the grade's clocks on an RTL folder.
+Release 1.3: `make rod-sources`, `make rod-synth`, `make rod-layout` (the ECO
+on the release 1.2 database), `make rod-netlist`, `make rod-checks` (rules,
+floorplan, pins, SRAM pins, crossing bounds, skew, scan shift, four-state,
+FIFO unit test and equivalence), `make rod-views`, `make rod-fifo-test`,
+`make rod-rtl-faults`, `make rod-reads-per-take` (`ROD_TRACE_RELEASE=1.2`
+measures release 1.2, which fails the bar), `make rod-trace-compare`, `make
+rod-picture`, `make rod-budget`; `make signoff` builds and checks all four.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
