@@ -483,8 +483,11 @@ for back-to-back takes and held words, and showed three faults.
      - the ECO stage's driver check on the rebuilt release 1.2 database: in
        each FIFO read_enable and rd_ready are registers of their own, and
        read_enable drives the four read pins through buffers and one scan
-       input; the locked testbench's twelve runs on the patched RTL pass
-       with 4.000 cycles per block in workload and dense
+       input; the sign-off command's gate-level simulation of the ECO
+       netlist passed all twelve runs from three random starts and all
+       ones; the locked testbench's twelve runs pass with 4.000 cycles per
+       block in workload and dense, in the sign-off run as on the patched
+       RTL
    * - P-3
      - Four core chains grow by one flop each, so release 1.2's scan
        patterns fail in shift mode.
