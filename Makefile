@@ -106,8 +106,8 @@ ci-grade:
 # the grade's side checks too
 ci-rod:
 	signoff run signoff/$(ROD_CONFIG).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150_eco1
-	$(MAKE) -o $(ROD_SOURCES) rod-fifo-test rod-rtl-faults
-	$(MAKE) -o $(ROD_SOURCES) rod-reads-per-take
+	$(MAKE) -o $(ROD_SOURCES) -o $(GRADE_SOURCES) rod-fifo-test rod-rtl-faults
+	$(MAKE) -o $(ROD_SOURCES) -o $(GRADE_SOURCES) rod-reads-per-take
 
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO
