@@ -148,7 +148,7 @@ signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views g
 	        > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -1 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).log); \
+	tail -n 1 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).log); \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	$(MAKE) --no-print-directory grade-occupancy GRADE_MODELS=build/signoff/$(GRADE)/bench/models.sv || status=1; \
