@@ -12,8 +12,10 @@ value (0x00000101) and the values at every port in every cycle of functional
 mode are release 1.2's; four scan chains are one flop longer. Its sign-off
 level is vdcm_edec_150_eco1, whose configuration includes the grade's locked
 limits. The sign-off command's whole run with the record gave SIGNOFF PASS
-with 30 checks (runs/signoff-150-eco1-2026-12-21); the release-bar runs are
-in the README.
+with 30 checks (runs/signoff-150-eco1-2026-12-21), and ``make signoff`` in a
+fresh clone of commit 4414322 gave SIGNOFF PASS with the release bars on all
+four releases' configurations, release 1.3's with 32 checks, the record check
+and its twelve planted faults caught (runs/release-1.3).
 
 What changed from release 1.2
 -----------------------------
@@ -137,7 +139,9 @@ sign-off level is vdcm_edec_150. The sign-off command's release run on its
 configuration gave SIGNOFF PASS with 31 checks, the record check and ten
 planted faults (runs/signoff-150-release-2026-12-21), on the layout that the
 grade's flow builds at commit 5087571. ``make signoff`` of all three releases
-from a fresh clone was not run for release 1.2 yet.
+from a fresh clone was not run for release 1.2 itself; the release 1.3 run
+from a fresh clone (runs/release-1.3) rebuilt the grade and gave SIGNOFF
+PASS with the release bars on its configuration too.
 
 What changed from release 1.1
 -----------------------------

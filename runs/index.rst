@@ -217,3 +217,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0
      - 0
      - 621,416
+   * - `release 1.3: make signoff of all four releases from a fresh clone <release-1.3/record.rst>`__
+     - 4414322
+     - four layouts to GDS, release runs of all four configurations: SIGNOFF PASS, record 19 of 19 each, faults caught 8 of 8, 4 of 4, 10 of 10 and 12 of 12
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - n/a (incremental route)
+     - 0
+     - 621,416

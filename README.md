@@ -15,14 +15,20 @@ reads each waiting SRAM word once.
 
 ![layout by unit](doc/layout_units.png)
 
-**Status: release 1.3, port B reads on demand: SIGNOFF PASS on its
-configuration in the whole run with the record; the release-bar runs are
-STATUS_RELEASE.** The sign-off command's whole run on
-signoff/vdcm_edec_150_eco1.toml passed 30 checks in the func and shift modes
-at the slow, typical and fast corners with every goal met: 45.65 mW at the
-grade's clocks against release 1.2's 63.99 mW, the SRAMs 2.22 mW against
-20.65 mW, 32 cells added, none moved or removed
-([sign-off run](runs/signoff-150-eco1-2026-12-21/record.rst),
+**Status: release 1.3, port B reads on demand: SIGNOFF PASS with the
+release bars, from a fresh clone, on all four releases.** `make signoff` in a
+fresh clone of commit 4414322 with an empty build folder rebuilt releases
+1.0 and 1.2 from their sources, made the release 1.1 and release 1.3 ECOs on
+those routed databases, and ran the sign-off command with the release bars
+on all four configurations: each gave SIGNOFF PASS in the func and shift
+modes at the slow, typical and fast corners, with the record check and every
+planted fault caught (release 1.3: 32 checks, 12 of 12 faults), and make
+exited 0 after the scan shift, four-state, lane, occupancy and port trace
+checks ([release 1.3 run](runs/release-1.3/record.rst)). Release 1.3 meets
+every goal of its configuration: 45.65 mW at the grade's clocks against
+release 1.2's 63.99 mW, the SRAMs 2.22 mW against 20.65 mW, 32 cells added,
+none moved or removed
+([sign-off run with the record](runs/signoff-150-eco1-2026-12-21/record.rst),
 [ECO run](runs/rod-eco-2026-12-21/record.rst)).
 
 Release 1.3 is release 1.2 with a held register per SRAM FIFO that marks
@@ -120,9 +126,9 @@ Release 1.3 figures are from its whole sign-off run with the record on the
 ECO layout of commit 3a9a503
 ([record](runs/signoff-150-eco1-2026-12-21/record.rst)) and the project's own
 checks on that layout ([ECO run](runs/rod-eco-2026-12-21/record.rst)), unless
-the From column says otherwise; its planted faults were caught in a trial run
-of the fault check alone, and the release-bar runs are named in the status
-above. Release 1.2 figures are from the grade's sign-off runs on the layout of commit
+the From column says otherwise; the release run from a fresh clone
+([record](runs/release-1.3/record.rst)) gave the same figures with the
+release bars and caught its twelve planted faults. Release 1.2 figures are from the grade's sign-off runs on the layout of commit
 5087571, the whole run ([record](runs/signoff-150-2026-12-21/record.rst)) and
 the release-bar run with the same figures
 ([record](runs/signoff-150-release-2026-12-21/record.rst)), with the project's
@@ -133,7 +139,7 @@ clone of c42ff9d, and release 1.0 figures from the
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | From |
 |---|---|---|---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (whole run with the record) | release runs; the grade's release-bar run |
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | release runs |
 | setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | +0.419 ns (func, slow) | release runs |
 | hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | +0.134 ns (fast) | release runs |
 | setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | +17.73 ns | release runs |
@@ -155,7 +161,7 @@ clone of c42ff9d, and release 1.0 figures from the
 | no unknown control output after reset | pass | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
 | ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | EQUIVALENT | make eco-eqcheck |
 | LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | pass; pins equal release 1.2's | checks/abstract.py in make views; checks/pins.py |
-| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12 in a trial without the release bars, 2 of them its own | release runs; the grade's release-bar run |
+| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12, 2 of them its own | release runs; the grade's release-bar run |
 | 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns | | | 5.430 / 5.256 ns (16% / 20% under) | flow/report_loops.tcl on the grade's placement | | 
 | 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults | | | 0 faults (336 pins) | checks/sram_pins.py | | 0 faults (336 pins)
 | 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults | | | 0 faults (142 func, 121 shift) | checks/crossing_bounds.tcl | | 0 faults (142 func, 121 shift)
@@ -219,10 +225,11 @@ the reads per take script, the ECO stage with its driver check, clock and
 chain reports, the ECO's checks (rules, floorplan, pins, SRAM pins, crossing
 bounds, skew, scan shift, four-state, equivalence), views, the sign-off
 configuration with its goals and twelve planted faults, the whole sign-off
-run with the record, and make ci and make signoff with release 1.3 beside
-the others.
+run with the record, make ci and make signoff with release 1.3 beside
+the others, and the release run of all four releases from a fresh clone,
+which also stands for the fresh-clone run that release 1.2 lacked.
 
-Open: OPEN_RELEASE_RUN The hand-off views of releases 1.2 and 1.3 read back 0.194 ns under their sign-off runs at
+Open: the hand-off views of releases 1.2 and 1.3 read back 0.194 ns under their sign-off runs at
 the func slow corner with the kit's own Liberty (+0.229 ns against +0.423 ns
 for release 1.2, +0.225 against +0.419 ns for release 1.3, on the same path, a
 lane group field register), against release 1.1's
@@ -230,8 +237,9 @@ tolerance of 0.065 ns. The same read-back with the flow platform's Liberty,
 which the sign-off command times with, gives the sign-off figures exactly
 (+0.423 / +0.407 ns slow, +1.662 / +0.133 ns fast), so the views and their
 parasitics are true and the whole difference is the Liberty revision; setup
-stays positive with either. Both stand in signoff/pending under keys of the project's own, since the
-sign-off command judges neither.
+stays positive with either. It stands in signoff/pending under the
+project's own key readback-150, since the sign-off command does not judge
+the views.
 
 Known weaknesses of release 1.3: the ECO stage's driver check stops on a
 database where read_enable and rd_ready are one register, and the fallback
