@@ -203,3 +203,11 @@ of the cell Liberty, which the sign-off command times with, gave::
 
 the sign-off figures, so the difference is again the Liberty revision and
 stays open with release 1.2's.
+
+Release run
+===========
+
+The release run of this configuration, with the release bars, the record
+check and the twelve planted faults, is ``make signoff`` in a fresh clone of
+commit 4414322 (runs/release-1.3): SIGNOFF PASS, 32 checks, with the figures
+above.
