@@ -2,7 +2,7 @@
 Release 1.3: make signoff of all four releases from a fresh clone
 ==================================================================
 
-.. image:: ../rod-eco-2026-12-21/eco_overview.png
+.. image:: eco_overview.png
    :width: 100%
 
 ``make signoff`` in a fresh clone of commit 4414322 with an empty build
@@ -20,7 +20,9 @@ configurations side by side, ``-j 4`` each, from 12:41 to 15:39; the release
 1.1 run was the last to end, its fault check taking 77 minutes in gate-level
 simulation builds. After it make ran the scan shift, four-state, lane,
 occupancy and port trace checks. The picture is release 1.3's die with each
-FIFO's new cells (the ECO's run record has the zoomed windows).
+FIFO's new cells, drawn by ``make rod-picture`` from this clone's ECO layout
+after the run (the ECO's run record has the zoomed windows); that target
+counted the same 32 added cells, 8 per FIFO.
 
 runs/signoff.csv held each configuration's figures from its own ``--record``
 run (release 1.3's from commit 426fd8c), and each record check passed against
