@@ -22,7 +22,8 @@ simulation builds. After it make ran the scan shift, four-state, lane,
 occupancy and port trace checks. The picture is release 1.3's die with each
 FIFO's new cells, drawn by ``make rod-picture`` from this clone's ECO layout
 after the run (the ECO's run record has the zoomed windows); that target
-counted the same 32 added cells, 8 per FIFO.
+counted the same 32 added cells, 8 per FIFO, and the picture is byte for
+byte the one in the ECO run record.
 
 runs/signoff.csv held each configuration's figures from its own ``--record``
 run (release 1.3's from commit 426fd8c), and each record check passed against
