@@ -126,4 +126,21 @@ rod-fifo-test:
 	if [ $$status -ne 0 ]; then echo "simulator exit status $$status"; fi; \
 	test $$status -eq 0 && test $$asserts -eq 0 && grep -q '^FIFO TEST PASS' $(ROD_FIFO_LOG)
 
+# config reset sweep on a copy of the top level whose core side sees the config
+# reset late, made by eco/config_reset/delay_top.py. $(1) is the RTL folder and
+# $(2) the build folder with that copy and the case. the simulator's exit status
+# and the count of failed RTL assertions are left in $(2)/status
+CFR_RESET_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+define cfr-reset-sim
+	$(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 --cache $(2)/cache \
+	    --top reset_tb $(addprefix -v ,$(CFR_RESET_MODELS)) $(filter-out %/vdcm_edec.sv,$(wildcard $(1)/*.sv)) \
+	    $(2)/vdcm_edec.sv eco/config_reset/reset_tb.sv +case=$(2)/reset_sweep > $(2)/reset_test.log 2>&1; \
+	status=$$?; \
+	echo "$$status $$(grep -c 'ProcAssertFail' $(2)/reset_test.log)" > $(2)/status
+endef
+
 endif
