@@ -36,6 +36,7 @@ include tb/bench.mk
 include eco/stream_error/eco.mk
 include grade150/grade.mk
 include eco/read_on_demand/eco.mk
+include eco/config_reset/eco.mk
 -include grade150/flow.mk
 -include grade150/checks.mk
 -include proto/model.mk

@@ -1,0 +1,232 @@
+include = ["signoff/vdcm_edec_150.limits.toml", "signoff/vdcm_edec_150.power.toml"]
+design = "build/eco/config_reset/src/design.json"
+patience = 4
+
+# release 1.4: release 1.3 with the config reset kept out of the core side,
+# an ECO on the routed release 1.3 layout. make cfr-sources writes the
+# patched design file and constraints, and make cfr-layout the layout. the
+# grade's supply feed points serve unchanged
+[vars]
+layout = "build/eco/config_reset/layout"
+
+[files]
+synth = "build/eco/config_reset/synth/vdcm_edec.v"
+def = "$layout/vdcm_edec.def"
+gds = "$layout/vdcm_edec.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the kit's own technology LEF, whose TopVia1 rule keeps the Metal5 enclosure
+# that the DRC deck asks for; the layout is made with it
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/config_reset/src/constraints/vdcm_edec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/config_reset/src/constraints/vdcm_edec_shift.sdc"]
+
+# shift mode ports
+# the functional ports only follow the shifting flops in shift, so they keep their functional budgets
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the tester drives and strobes the scan ports beside the register port at the same 25 MHz,
+# so they take its 18 ns budget in shift. in func nothing reads them, and a nominal 1 ns keeps them timed
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+# crossings
+# release 1.1's
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.rd_gray", "u_link_fifo.wr_gray", "u_regs.pic_ack", "u_regs.start_req", "u_sequencer.busy", "u_sequencer.pic_req", "u_sequencer.start_ack", "u_error.err_req", "u_regs.err_ack"]
+reason = "Gray pointers of the link FIFO, and the single-bit request and acknowledge levels of the start, picture and stream error handshakes and the busy level, which also opens the link FIFO, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_busy.sync_q2", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_err_req.sync_q2", "u_regs.err_ack", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO. its assertion clears, in the config domain, the core-up synchronizer, which withdraws a start request at the next clk_cfg edge, the BUSY synchronizer, which a config reset leaves running, and the register file's side of the stream error request together with the request itself; each of these has a low input, or the constant 1 of the core-up synchronizer, when the reset is released"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg.sync_q1", "u_rst_cfg.sync_q2"]
+reason = "the config reset is asserted asynchronously and released through its own reset synchronizer. its assertion clears only config domain flops: the register file, whose start request, picture acknowledge and stream error acknowledge then fall and reach the core through the core's two-flop synchronizers, which the core reset alone clears; the committed set has no reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_busy.sync_q2", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_err_req.sync_q2", "u_regs.err_ack", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the link reset is asserted asynchronously and released through the link and core reset synchronizers, since it also holds the core. its assertion clears, in the config domain, the link reset synchronizer, which sets LINK_RESET, and the same flops as the core reset, with the same effect"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cm_picture_slices", "u_regs.cm_slice_blocks", "u_regs.cm_fill_target"]
+reason = "the committed set is held still from the core's picture request to the end of the acknowledge, no reset clears it, and the core copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.g_entry[*].word"]
+reason = "link FIFO entries are read only once the synchronized Gray write pointer shows them written, and are not written again until the synchronized read pointer has passed them"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable bit above bit 15; the register port is 32 bits wide as the interface specifies"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; in the RTL scan_out is tied low and scan_in is unread"
+
+# frozen release 1.3 layout
+# the start is the release 1.3 DEF. every start cell other than the filler is
+# fixed through the ECO, and the four that it removes are listed
+[frozen]
+start = "build/eco/read_on_demand/layout/vdcm_edec.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_54086_", "_27922_", "rebuffer3080", "rebuffer3082"]
+reason = "the ECO removes the AND gate of the core and config resets ahead of the core-side synchronizers, which a buffer from the core reset replaces; the NAND gate that opened the committed set's clock gate during a config reset; and the two buffers of the config reset tree that fed only the committed set. it removes the filler cells to free sites for its new cells and fills the layout again after routing; the check leaves filler cells out of its counts"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+# the budget: a buffer in place of the reset AND gate, a tie cell for each
+# group of up to seven committed set registers (six for 41), and up to five
+# repeater or hold cells from repair
+[[goal]]
+figure = "cells_added"
+max = 12
+
+# power at the workload's activity, at the power check's corner
+[[goal]]
+figure = "macro_power_mw"
+max = 8
+
+[[goal]]
+figure = "power_mw"
+max = 52
+
+# planted faults
+# release 1.3's layout faults on the ECO layout, and one of the ECO's own:
+# release 1.3's config reset path, which the sweep of the testbench's top
+# level copy must fail
+[[fault]]
+name = "trunk_on_metal3"
+build = "python3 tests/faults/trunk_on_metal3.py build/eco/config_reset/layout/vdcm_edec.def"
+command = "python3 checks/clock_trunks.py build/eco/config_reset/layout/vdcm_edec.def"
+says = "by layer Metal3 1"
+release = true
+
+[[fault]]
+name = "padding_neighbour"
+build = "python3 tests/faults/padding_neighbour.py build/eco/config_reset/layout/vdcm_edec.def"
+command = "python3 checks/padding.py build/eco/config_reset/layout/vdcm_edec.def"
+says = "no free site on the right"
+release = true
+
+[[fault]]
+name = "reserved_track_wire"
+build = "python3 tests/faults/reserved_track_wire.py build/eco/config_reset/layout/vdcm_edec.def"
+command = "python3 checks/reserved_tracks.py build/eco/config_reset/layout/vdcm_edec.def"
+says = "near the reserved track"
+release = true
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "make --no-print-directory -f tests/faults/faults.mk weak-clock-buffer FAULT_DB=build/eco/config_reset/layout/vdcm_edec.odb"
+command = "make --no-print-directory cfr-clock-skew"
+says = "over the limit"
+needs = ["build/eco/config_reset/layout/vdcm_edec.odb"]
+release = true
+
+[[fault]]
+name = "scan_swapped"
+build = "python3 tests/faults/scan_swapped.py build/eco/config_reset/layout/vdcm_edec_final.v"
+command = "make --no-print-directory cfr-scan-shift"
+says = "SCAN TRACE FAIL"
+needs = ["build/eco/config_reset/layout/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/eco/config_reset/layout/vdcm_edec_final.v"
+command = "make --no-print-directory cfr-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/eco/config_reset/layout/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "crossing_old_period"
+build = "python3 tests/faults/crossing_old_period.py build/eco/config_reset/src/constraints/vdcm_edec_crossings.sdc"
+command = "make --no-print-directory cfr-crossing-bounds"
+says = "is bounded at 8.695 ns"
+needs = ["build/eco/config_reset/layout/vdcm_edec_final.v"]
+release = true
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/eco/config_reset/layout/vdcm_edec.def"
+command = "python3 checks/pins.py build/eco/config_reset/layout/vdcm_edec.def build/grade150/views/vdcm_edec.lef"
+says = "pin out_valid:"
+needs = ["build/grade150/views/vdcm_edec.lef"]
+release = true
