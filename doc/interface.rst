@@ -152,7 +152,9 @@ Ports
      - scan chain outputs
 
 In functional use scan_en and scan_mode are held at 0. Each clock may run
-slower than its rated frequency; timing is closed at the rated ones.
+slower than its rated frequency; timing is closed at the rated ones. A clock
+may also stop between edges for any time. Nothing is lost, and what waits on
+that clock, such as a picture start on clk_cfg, waits with it.
 
 Link input
 ==========
@@ -161,7 +163,8 @@ A transfer takes place on each rising edge of clk_link at which link_valid and
 link_ready are both high. link_ready is low while rst_link_n or rst_core_n is
 asserted, and after power-up or either reset until the core has taken a start
 command. It is also low while the 8-entry link FIFO is full. link_data must hold its word while link_valid is high and
-link_ready is low. The words are taken in order and carry no marker: their
+link_ready is low. link_valid may fall before its word is taken, and only a
+word that is taken counts. The words are taken in order and carry no marker: their
 meaning follows from the balance model alone.
 
 Output
@@ -205,7 +208,8 @@ Register map
 ------------
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
-ignore writes. An unmapped address reads 0 and ignores writes. Release 1.0 has
+ignore writes. An unmapped address reads 0 and ignores writes. An address that
+is not a multiple of 4 is unmapped. Release 1.0 has
 neither REVISION nor STATUS.STREAM_ERROR: there 0x001C is unmapped and STATUS
 bit 5 reads 0, so firmware tells the releases apart by reading REVISION.
 
@@ -279,12 +283,14 @@ bit 5 reads 0, so firmware tells the releases apart by reading REVISION.
        1 to clear
 
 BUSY is the core's state through a two-stage synchronizer, so it can trail the
-core by up to three clk_cfg cycles. A core or link reset clears it, and a
-config reset does not. LINK_RESET is set while rst_link_n is
-asserted and stays set until software writes 1 to it; a write of 1 while the
-link is still in reset leaves it set. At power-up LINK_RESET therefore reads 1
-when rst_link_n is released later than about two clk_cfg cycles before
-rst_cfg_n, and software clears it before its first start command.
+core by up to three clk_cfg cycles. A core or link reset clears it at once,
+and a config reset does not. LINK_RESET is set while rst_link_n is asserted
+and stays set until software writes 1 to it; a write of 1 while the link is
+still in reset leaves it set. LINK_RESET is set at the first clk_cfg edge after rst_link_n falls, and a write of 1 sampled
+before the third clk_cfg edge after rst_link_n rises leaves it set. At
+power-up LINK_RESET therefore reads 1 only when rst_link_n is released after
+the first clk_cfg edge that follows the release of rst_cfg_n, and software
+clears it before its first start command.
 
 Commit and picture start
 ------------------------
@@ -299,6 +305,8 @@ At each picture start the core raises a request for the committed set. The
 register file answers it only while COMMITTED is 1, and holds the committed set
 still from the request to the end of its acknowledge. A COMMIT write that
 arrives in that time waits, with cfg_ack low, until the acknowledge has ended.
+While COMMITTED is 0 nothing is held: a COMMIT is carried out at once, and the
+waiting core takes that set.
 The copy is made at the edge at which cfg_ack rises, so it takes the working
 registers as they were before the COMMIT write, and no later parameter write
 can join it. The core takes the set committed before its request, and the new

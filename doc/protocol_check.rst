@@ -229,7 +229,14 @@ The checks hold with the following rules, which the demultiplexer follows.
 
 1. The initial requests are pushed round robin, one per cycle, whenever the
    queue has a free entry. Waiting until all of them fit never ends once the
-   initial requests outnumber the entries.
+   initial requests outnumber the entries. This differs from the RTL, which
+   pushes a round of four requests (substreams 0, 1, 2, 3) in each cycle in
+   which the queue has four free entries. The check still covers the RTL:
+   the requests enter the queue in the same order, the models' link delivers
+   a word in any cycle, so they reach every order of pushes and pops that the
+   rounds give, and a round never overflows the queue, since it waits for
+   four free entries. At the design's fill targets the 4 T initial requests
+   fit in the queue that the slice end has emptied, so a round never waits.
 2. The first group time of a slice waits until the last initial request is
    queued. Without this rule the first report lowers a count before the
    initial requests for that substream are made, the demultiplexer requests an

@@ -258,8 +258,10 @@ Rules from the model check
 
 The balance model was model-checked at two substreams, a fill target of three
 words and a queue of four entries (the Balance model check document). The
-rules that the check needed are part of this specification: initial requests
-are pushed one per cycle whenever the queue has a free entry; the report
+rules that the check needed are part of this specification: the
+demultiplexer pushes the initial requests of a slice as one round of four
+requests (substreams 0, 1, 2, 3) in each cycle in which the queue has four
+free entries; the report
 register is loaded only by a group time and never by the last of a slice; the
 link FIFO is popped while a discard is pending or the queue is not empty, with
 discards first; the discard count is loaded at a slice end, never added to; and
