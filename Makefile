@@ -65,25 +65,28 @@ flow-check: $(PLACE_DB)
 
 # continuous integration
 # release 1.0 and the patched sources of release 1.1 on one side, the 150 MHz
-# grade on another, and release 1.3's patched sources on a third, side by
-# side: the function checks with mutants and coverage, the flow through
-# placement with its checks, equivalence of the placed netlist, the early
-# sign-off run on the placed DEF, and the four-state, lane and scan shift
-# checks; for release 1.3 its FIFO unit test and the port B reads per word
-# taken. every patched source folder is written first, so that the sides
+# grade on another, and release 1.3's and release 1.4's patched sources on a
+# third and a fourth, side by side: the function checks with mutants and
+# coverage, the flow through placement with its checks, equivalence of the
+# placed netlist, the early sign-off run on the placed DEF, and the
+# four-state, lane and scan shift checks; for release 1.3 its FIFO unit test
+# and the port B reads per word taken, for release 1.4 the config reset
+# sweep. every patched source folder is written first, so that the sides
 # never write the same stamp
-.PHONY: ci-releases ci-grade ci-rod
+.PHONY: ci-releases ci-grade ci-rod ci-cfr
 ci:
-	$(MAKE) --no-print-directory eco-sources grade-sources rod-sources
+	$(MAKE) --no-print-directory eco-sources grade-sources rod-sources cfr-sources
 	@mkdir -p build/ci
 	status=0; \
 	$(MAKE) --no-print-directory ci-releases > build/ci/releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory ci-grade > build/ci/grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-rod > build/ci/rod.log 2>&1 & rod=$$!; \
+	$(MAKE) --no-print-directory ci-cfr > build/ci/cfr.log 2>&1 & cfr=$$!; \
 	wait $$releases || { status=1; echo "releases: FAIL"; }; \
 	wait $$grade || { status=1; echo "grade: FAIL"; }; \
 	wait $$rod || { status=1; echo "release 1.3: FAIL"; }; \
-	tail -n 25 build/ci/releases.log build/ci/grade.log build/ci/rod.log; \
+	wait $$cfr || { status=1; echo "release 1.4: FAIL"; }; \
+	tail -n 25 build/ci/releases.log build/ci/grade.log build/ci/rod.log build/ci/cfr.log; \
 	exit $$status
 
 ci-releases:
@@ -110,14 +113,21 @@ ci-rod:
 	$(MAKE) -o $(ROD_SOURCES) -o $(GRADE_SOURCES) rod-fifo-test rod-rtl-faults
 	$(MAKE) -o $(ROD_SOURCES) -o $(GRADE_SOURCES) rod-reads-per-take
 
+# release 1.4: the function checks, and the config reset sweep, which release
+# 1.3 must fail
+ci-cfr:
+	signoff run signoff/$(CFR_CONFIG).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150_eco2
+	$(MAKE) -o $(CFR_SOURCES) -o $(ROD_SOURCES) cfr-reset-test cfr-reset-before
+
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO
-# on that database, the 150 MHz grade from its own RTL, and release 1.3 by its
-# ECO on the grade's database; renews the IR-drop feed points from the final
-# DEFs, writes every release's views, and runs the checks of each routed
-# layout, the four sign-off configurations side by side, the project's own
-# scripts on each final netlist, and the port trace compare of releases 1.2
-# and 1.3
+# on that database, the 150 MHz grade from its own RTL, release 1.3 by its
+# ECO on the grade's database, and release 1.4 by its ECO on release 1.3's;
+# renews the IR-drop feed points from the final DEFs, writes every release's
+# views, and runs the checks of each routed layout, the five sign-off
+# configurations side by side, the project's own scripts on each final
+# netlist, the port trace compare of releases 1.2 and 1.3, and the config
+# reset sweep of release 1.4, which release 1.3 must fail
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
 .PHONY: signoff power-sources final-netlist
 
@@ -134,15 +144,16 @@ final-netlist: $(FINAL_GDS)
 # with --only on the checks whose figures are recorded
 SIGNOFF_OPTIONS ?= --release
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE) $(ROD_CONFIG)
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE) $(ROD_CONFIG) $(CFR_CONFIG)
 signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views grade-power-sources grade-netlist grade-views \
-    rod-synth rod-netlist rod-views
+    rod-synth rod-netlist rod-views cfr-synth cfr-netlist cfr-views
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory rod-checks || status=1; \
+	$(MAKE) --no-print-directory cfr-checks || status=1; \
 	pids=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$config \
@@ -154,6 +165,7 @@ signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views g
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	$(MAKE) --no-print-directory grade-occupancy GRADE_MODELS=build/signoff/$(GRADE)/bench/models.sv || status=1; \
 	$(MAKE) --no-print-directory rod-trace-compare || status=1; \
+	$(MAKE) --no-print-directory cfr-reset-test cfr-reset-before || status=1; \
 	exit $$status
 
 # hand-off views

@@ -312,7 +312,9 @@ registers as they were before the COMMIT write, and no later parameter write
 can join it. The core takes the set committed before its request, and the new
 set applies from the next picture. A reset of the config domain clears
 COMMITTED: the core finishes the picture in progress with its own copy and
-waits at the next picture start for a commit.
+waits at the next picture start for a commit. A config reset at the picture
+start itself lets the core take the set committed before the reset or wait
+for a commit, never the registers' reset values.
 
 Start command
 -------------
@@ -510,11 +512,12 @@ edge, and a write of 0x10 or 0x20 clears only the one flag.
        synchronizers; a reserved header parsed after the reset sets the flag
        as usual
 
-A config reset clears the register file's side of the handshake and the
-core's acknowledge synchronizer but not the request, so a header parsed
-before or during the reset sets the flag after it. A header whose flag was
-set less than 4 Tcore before rst_cfg_n falls can still hold its request then,
-and sets the flag once more after the reset. A core or link reset clears both
+A config reset clears the register file's side of the handshake but not the
+request, so a header parsed before or during the reset sets the flag after
+it. A header whose flag was set less than one clk_core period before
+rst_cfg_n falls can still hold its request then, and sets the flag once more
+after the reset. Releases 1.1 to 1.3 also clear the core's acknowledge
+synchronizer with a config reset, and there the bound is 4 Tcore. A core or link reset clears both
 sides of the request path together, so that no handshake restarts against a
 stale acknowledge. A header whose set edge falls within a flop's recovery time
 of the start of a core or link reset may set the flag or be lost. STATUS
@@ -632,3 +635,37 @@ In shift mode the scan chains differ: four core chains are one flop longer.
 
 Scan patterns for release 1.3 come from its own netlist; release 1.2's do not
 fit it.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with the config reset kept from the core side. Its
+ports, pins, registers, REVISION value (0x00000101), rated clocks, scan chains
+and the values at every port in every cycle of functional mode are release
+1.3's, except around a config reset. There releases 1.0 to 1.3 have a fault
+that release 1.4 does not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Config reset
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - at the edge at which the core copies the committed set
+     - the core can take the reset values (16, 1, 16) and decode every later
+       word wrongly until a core reset
+     - the core takes the set committed before the reset, or waits for a
+       commit
+   * - at the edge at which the core takes a START or copies a set
+     - the core can hang with BUSY at 1 until a core reset, and every later
+       START is acknowledged with no effect
+     - the START is taken, or its write waits and is carried out after the
+       reset
+   * - while a stream error request waits for its acknowledge
+     - the event can be lost
+     - the event is delivered, or delivered once more, after the reset
+
+These faults depend on the order in which the edges of one config reset reach
+the flops of the layout, so they cannot be shown at the ports of every part.
+On releases 1.0 to 1.3 firmware avoids them by asserting rst_cfg_n only
+while BUSY reads 0 and no START write is waiting, or together with rst_core_n.

@@ -168,8 +168,7 @@ max = 52
 
 # planted faults
 # release 1.3's layout faults on the ECO layout, and one of the ECO's own:
-# release 1.3's config reset path, which the sweep of the testbench's top
-# level copy must fail
+# release 1.3's config reset paths, which the config reset sweep must fail
 [[fault]]
 name = "trunk_on_metal3"
 build = "python3 tests/faults/trunk_on_metal3.py build/eco/config_reset/layout/vdcm_edec.def"
@@ -229,4 +228,12 @@ build = "python3 tests/faults/pin_moved.py build/eco/config_reset/layout/vdcm_ed
 command = "python3 checks/pins.py build/eco/config_reset/layout/vdcm_edec.def build/grade150/views/vdcm_edec.lef"
 says = "pin out_valid:"
 needs = ["build/grade150/views/vdcm_edec.lef"]
+release = true
+
+[[fault]]
+name = "config_reset_to_core"
+build = "cp build/eco/read_on_demand/src/rtl/vdcm_edec.sv build/eco/read_on_demand/src/rtl/error_request.sv build/eco/read_on_demand/src/rtl/reg_port.sv build/eco/config_reset/src/rtl/"
+command = "make --no-print-directory -o build/eco/config_reset/src/design.json cfr-reset-test"
+says = "RESET SWEEP FAIL"
+needs = ["build/eco/config_reset/src/rtl/vdcm_edec.sv", "build/eco/config_reset/src/rtl/error_request.sv", "build/eco/config_reset/src/rtl/reg_port.sv"]
 release = true
