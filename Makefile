@@ -113,11 +113,12 @@ ci-rod:
 	$(MAKE) -o $(ROD_SOURCES) -o $(GRADE_SOURCES) rod-fifo-test rod-rtl-faults
 	$(MAKE) -o $(ROD_SOURCES) -o $(GRADE_SOURCES) rod-reads-per-take
 
-# release 1.4: the function checks, and the config reset sweep, which release
-# 1.3 must fail
+# release 1.4: the function checks, the config reset sweep, which release 1.3
+# must fail, and the whole-picture rate miss of signoff/pending
 ci-cfr:
 	signoff run signoff/$(CFR_CONFIG).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150_eco2
 	$(MAKE) -o $(CFR_SOURCES) -o $(ROD_SOURCES) cfr-reset-test cfr-reset-before
+	$(MAKE) picture-rate-heavy-listed
 
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO

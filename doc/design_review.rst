@@ -192,10 +192,17 @@ were already handled by the specification and are covered by new tests.
      - high
      - fill target limit 64, whose 256 initial requests fit the queue, and a
        whole-picture rate of at most 4.4 cycles per block for slices of at
-       least 320 blocks and streams of up to 10 bits per pixel.
+       least 320 blocks and streams of up to 10 bits per pixel. The rate is
+       met for streams spread over the substreams and missed above fill
+       target 33 (37 at 115 MHz) by the measured streams whose bits sit
+       mostly in one substream, an open miss (specification, Picture rate).
      - testbench run picture_rate: two pictures of four 320-block slices at
        fill target 64 and 9.76 bits per pixel measure 4.234 cycles per block;
-       with a 6 ns core clock the same run reads 5.635 and fails
+       with a 6 ns core clock the same run reads 5.635 and fails. Testbench
+       run picture_rate_heavy (make picture-rate-heavy): three 320-block
+       slices a picture at fill target 64 with 9.31 bits per pixel, all but
+       the headers in substream 1, measure 4.695 cycles per block at the
+       grade's clocks and 4.648 at 115 MHz, and fail
    * - DR-17
      - A start written during a core or link reset, or just after it, is
        acknowledged while the plan holds its crossing in reset, and the

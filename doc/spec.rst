@@ -315,8 +315,9 @@ receiver counts groups.
 Picture rate
 ------------
 
-The rate of one block every four cycles holds inside a slice. Between slices
-the block loses cycles: the slice end waits for the demultiplexer to write its
+The rate of one block every four cycles holds inside a slice, from the time
+the link has carried the slice's 4 T initial words. Between slices the block
+loses cycles: the slice end waits for the demultiplexer to write its
 last word and flushes the FIFOs and windows, and the next slice pushes its
 initial requests, four a cycle, and waits for the first word of every
 substream. The link also carries, besides the data of each slice, the words
@@ -325,10 +326,53 @@ end.
 
 Over a whole picture the block must average at most 4.4 core cycles per block,
 or 418 Mpixel/s. A 2560 x 1600 picture at 90 Hz has 369 Mpixel/s of active
-pixels, so this leaves 11% of the frame time for blanking. The rate holds for
+pixels, so this leaves 11% of the frame time for blanking. The target is for
 slices of at least 320 blocks (640 x 8 pixels, for example) at every fill
-target in the range, with streams of up to 10 bits per pixel. The testbench
-measures it over a whole picture of such slices at the highest fill target.
+target in the range, with streams of up to 10 bits per pixel.
+
+The block meets it for streams whose bits are spread over the substreams, and
+misses it at high fill targets for streams whose bits sit mostly in one
+substream, which the substream syntax allows and a luma-heavy stream gives.
+The balance model orders a slice's initial requests in T rounds of substreams
+0, 1, 2 and 3, and the demultiplexer takes at most one link word a core
+cycle, so until the link has carried those 4 T words the heavy lane receives
+one word in four, and its own requests wait behind the other substreams'
+initial words. The miss is open. The table gives the highest fill target at
+which each measured stream meets 4.4 and its figure at fill target 64, for
+two pictures of three 320-block slices, each block with a transform header
+without the flat flag, with link_valid and out_ready held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Bits per pixel
+     - Releases 1.0 and 1.1 (8.695 / 10.416 ns)
+     - Releases 1.2 to 1.4 (6.666 / 8.333 ns)
+   * - spread over the substreams (testbench run picture_rate)
+     - 9.76
+     - 64, 4.234
+     - 64, 4.234
+   * - component 1 at k 6 or 7, components 2 and 3 skipped (testbench run
+       picture_rate_heavy)
+     - 9.31
+     - 37, 4.648
+     - 33, 4.695
+   * - component 1 at k 4 or 5, components 2 and 3 at k 1
+     - 9.82
+     - 50, 4.499
+     - 44, 4.545
+   * - component 1 at k 4 or 5, components 2 and 3 skipped
+     - 6.81
+     - not measured, 4.495
+     - not measured, 4.539
+
+Every stream measured meets 4.4 at fill targets up to 33 at the grade's
+clocks and up to 37 at those of releases 1.0 and 1.1, and the worst figure
+measured above them is 4.695 and 4.648 cycles per block at fill target 64.
+These are measurements of the streams above, not a bound for every stream.
+A faster link alone does not restore the target: the stream at k 6 or 7
+reads 4.495 with clk_link at 4 ns and the grade's clk_core.
 
 Bit window
 ==========
@@ -789,6 +833,10 @@ The timing controller is to drive a 2560 x 1600 panel at 120 Hz. With reduced
 blanking (CVT-RB2, 2,640 x 1,694 total) that is 536.7 Mpixel/s, or 33.5 million
 blocks a second. At the whole-picture bound of 4.4 core cycles per block the
 core clock must run at 147.6 MHz or more, so the grade runs it at 150 MHz.
+That holds for the streams that meet the bound (Picture rate). A stream with
+its bits mostly in one substream at fill target 64 takes up to 4.695 cycles
+per block, or 511 Mpixel/s at 150 MHz, short of the panel's 536.7; the
+measured streams give the panel's rate at fill targets up to 33.
 The grade is a new implementation of release 1.1 from its RTL, signed off as
 vdcm_edec_150. Its function, register map, REVISION value, port budgets,
 uncertainties, manufacturability rules, outline, keep-out, pins and pin order
