@@ -2,7 +2,7 @@ include = ["signoff/vdcm_edec_150.limits.toml", "signoff/vdcm_edec_150.power.tom
 design = "build/eco/config_reset/src/design.json"
 patience = 4
 
-# release 1.4: release 1.3 with the config reset kept out of the core side,
+# release 1.4: release 1.3 with the config reset kept from running core logic,
 # an ECO on the routed release 1.3 layout. make cfr-sources writes the
 # patched design file and constraints, and make cfr-layout the layout. the
 # grade's supply feed points serve unchanged
@@ -101,7 +101,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_cfg_n"]
 to = ["u_rst_cfg.sync_q1", "u_rst_cfg.sync_q2"]
-reason = "the config reset is asserted asynchronously and released through its own reset synchronizer. its assertion clears only config domain flops: the register file, whose start request, picture acknowledge and stream error acknowledge then fall and reach the core through the core's two-flop synchronizers, which the core reset alone clears; the committed set has no reset"
+reason = "the config reset is asserted asynchronously and released through its own reset synchronizer. its assertion clears the register file, whose start request, picture acknowledge and stream error acknowledge fall with it, and the first stages of the core's synchronizers of those three levels; the second stages take the core reset alone, so the core sees the config reset at a clk_core edge. the committed set has no reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_cfg.sync_q2"]
+to = ["u_sync_pic_ack.sync_q1", "u_sync_start_req.sync_q1", "u_error.u_sync_err_ack.sync_q1"]
+reason = "the synchronized config reset empties the first stage of the core's start, picture and stream error synchronizers, so that a level answered just before the reset is not passed on; their outputs follow at the next clk_core edge. the inputs of these stages are low when the reset is released"
 
 [[crossing]]
 scheme = "reset"
@@ -135,12 +142,12 @@ reason = "the chains are stitched after placement; in the RTL scan_out is tied l
 
 # frozen release 1.3 layout
 # the start is the release 1.3 DEF. every start cell other than the filler is
-# fixed through the ECO, and the four that it removes are listed
+# fixed through the ECO, and the three that it removes are listed
 [frozen]
 start = "build/eco/read_on_demand/layout/vdcm_edec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_54086_", "_27922_", "rebuffer3080", "rebuffer3082"]
-reason = "the ECO removes the AND gate of the core and config resets ahead of the core-side synchronizers, which a buffer from the core reset replaces; the NAND gate that opened the committed set's clock gate during a config reset; and the two buffers of the config reset tree that fed only the committed set. it removes the filler cells to free sites for its new cells and fills the layout again after routing; the check leaves filler cells out of its counts"
+except = ["_27922_", "rebuffer3080", "rebuffer3082"]
+reason = "the ECO removes the NAND gate that opened the committed set's clock gate during a config reset, and the two buffers of the config reset tree that fed only the committed set. it removes the filler cells to free sites for its new cells and fills the layout again after routing; the check leaves filler cells out of its counts"
 
 [[goal]]
 figure = "cells_moved"
@@ -148,11 +155,11 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 3
 
-# the budget: a buffer in place of the reset AND gate, a tie cell for each
-# group of up to seven committed set registers (six for 41), and up to five
-# repeater or hold cells from repair
+# the budget: a buffer of the core reset for the synchronizers' second
+# stages, a tie cell for each group of up to seven committed set registers
+# (six for 41), and up to five repeater or hold cells from repair
 [[goal]]
 figure = "cells_added"
 max = 12

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -1,21 +1,21 @@
+@@ -1,21 +1,22 @@
  {
    "top": "vdcm_edec",
    "files": [
@@ -21,6 +21,7 @@
 -    "build/eco/read_on_demand/src/rtl/vdcm_edec.sv"
 +    "build/eco/config_reset/src/rtl/clock_gate.sv",
 +    "build/eco/config_reset/src/rtl/sync_2ff.sv",
++    "build/eco/config_reset/src/rtl/sync_2ff_clear.sv",
 +    "build/eco/config_reset/src/rtl/reset_sync.sv",
 +    "build/eco/config_reset/src/rtl/sram_2p_256x32.sv",
 +    "build/eco/config_reset/src/rtl/link_fifo.sv",

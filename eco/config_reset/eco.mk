@@ -153,3 +153,10 @@ cfr-views: $(CFR_LAYOUT_GDS)
 
 # the config reset sweep of the testbench's top level copy
 -include $(CFR_DIR)/reset_test.mk
+
+# pictures of the ECO for the run record: the die, the committed set and the
+# synchronizer reset
+.PHONY: cfr-picture
+cfr-picture:
+	SRAM_MASTER=$(GRADE_SRAM) $(PYTHON_EXE) $(CFR_DIR)/picture.py $(ROD_LAYOUT_DEF) $(CFR_LAYOUT_DEF) \
+	    --out $(CFR_BUILD)/pictures --width 1000

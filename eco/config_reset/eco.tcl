@@ -1,8 +1,8 @@
-# release 1.4: the config reset leaves the core side, an ECO on the routed
-# release 1.3 layout. the core-side handshake synchronizers take the core
-# reset alone, the committed set loses its reset and its clock gate opens on
-# a commit alone; then repair that moves no cell, incremental routing and
-# refill
+# release 1.4: the config reset kept from running core logic, an ECO on the
+# routed release 1.3 layout. the second stages of the core-side handshake
+# synchronizers take the core reset alone, the committed set loses its reset
+# and its clock gate opens on a commit alone; then repair that moves no cell,
+# incremental routing and refill
 set flow_dir [file normalize [file join [file dirname [info script]] ../../flow]]
 source $flow_dir/setup.tcl
 source $flow_dir/backend.tcl
@@ -207,21 +207,21 @@ proc reconnect {inst pin net} {
 
 # core-side synchronizers
 # the three synchronizers share one reset net, the AND of the core and config
-# resets. a buffer from the AND's core reset input takes the AND's place, so
-# the net and its loads stay as they are
-set synchronizers {}
+# resets. their first stages keep it; their second stages move to a new buffer
+# from the AND's core reset input, so that they take the core reset alone
+set first_stages {}
+set second_stages {}
 foreach name {u_sync_start_req u_sync_pic_ack u_error.u_sync_err_ack} {
-    foreach stage {sync_q1 sync_q2} {
-        lappend synchronizers [register_inst $name.$stage]
-    }
+    lappend first_stages [register_inst $name.sync_q1]
+    lappend second_stages [register_inst $name.sync_q2]
 }
-set sync_reset [pin_net [lindex $synchronizers 0] RESET_B]
-foreach flop $synchronizers {
+set sync_reset [pin_net [lindex $first_stages 0] RESET_B]
+foreach flop [concat $first_stages $second_stages] {
     if {[pin_net $flop RESET_B] ne $sync_reset} {
         error "[$flop getName] does not share the synchronizers' reset net [$sync_reset getName]"
     }
 }
-if {[sink_count $sync_reset] != [llength $synchronizers]} {
+if {[sink_count $sync_reset] != 6} {
     error "the synchronizers' reset net [$sync_reset getName] has [sink_count $sync_reset] loads"
 }
 set reset_and [net_driver $sync_reset]
@@ -244,14 +244,18 @@ foreach pin {A B} {
 if {$core_input eq "" || $cfg_input eq ""} {
     error "[$reset_and getName] does not take one core and one config reset"
 }
-set place [$reset_and getLocation]
-note "synchronizers: [$reset_and getName] drives [$sync_reset getName] to [llength $synchronizers] flops from [$core_input getName] (core reset) and [$cfg_input getName] (config reset)"
+if {[sink_count $core_input] >= $fanout_limit} {
+    error "the core reset net [$core_input getName] has no room for a buffer"
+}
+note "synchronizers: [$reset_and getName] drives [$sync_reset getName] from [$core_input getName] (core reset) and [$cfg_input getName] (config reset)"
+set place [inst_center [lindex $second_stages 0]]
+set second_reset [new_net eco_sync_core_reset]
+add_cell sg13g2_buf_1 eco_sync_core_reset_buffer $place [list A $core_input X $second_reset]
 mark_changed $core_input
-mark_changed $cfg_input
-mark_changed $sync_reset
-remove_cell $reset_and
-add_cell sg13g2_buf_1 eco_sync_reset_buffer $place [list A $core_input X $sync_reset]
-note "  replaced by eco_sync_reset_buffer from [$core_input getName]"
+foreach flop $second_stages {
+    reconnect $flop RESET_B $second_reset
+}
+note "  second stages on eco_sync_core_reset from eco_sync_core_reset_buffer on [$core_input getName]; first stages stay on [$sync_reset getName]"
 
 # committed set
 # its registers keep their reset pins, tied high in groups of up to seven
