@@ -127,8 +127,9 @@ ci-cfr:
 # renews the IR-drop feed points from the final DEFs, writes every release's
 # views, and runs the checks of each routed layout, the five sign-off
 # configurations side by side, the project's own scripts on each final
-# netlist, the port trace compare of releases 1.2 and 1.3, and the config
-# reset sweep of release 1.4, which release 1.3 must fail
+# netlist, the port trace compares of releases 1.2 and 1.3 and of releases
+# 1.3 and 1.4, and the config reset sweep of release 1.4, which release 1.3
+# must fail
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
 .PHONY: signoff power-sources final-netlist
 
@@ -166,6 +167,7 @@ signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views g
 	$(MAKE) --no-print-directory xcheck lane-test || status=1; \
 	$(MAKE) --no-print-directory grade-occupancy GRADE_MODELS=build/signoff/$(GRADE)/bench/models.sv || status=1; \
 	$(MAKE) --no-print-directory rod-trace-compare || status=1; \
+	$(MAKE) --no-print-directory cfr-trace-compare || status=1; \
 	$(MAKE) --no-print-directory cfr-reset-test cfr-reset-before || status=1; \
 	exit $$status
 

@@ -154,6 +154,13 @@ cfr-views: $(CFR_LAYOUT_GDS)
 # the config reset sweep of the testbench's top level copy
 -include $(CFR_DIR)/reset_test.mk
 
+# every run of the locked testbench on releases 1.3 and 1.4 with the port
+# trace recorder bound in, compared edge by edge, outside CI
+CFR_TRACE := $(CFR_BUILD)/trace
+.PHONY: cfr-trace-compare
+cfr-trace-compare: $(CFR_SOURCES) $(ROD_SOURCES) $(ROD_MODELS)
+	$(CFR_DIR)/trace_check.sh $(CFR_TRACE) $(ROD_MODELS)
+
 # pictures of the ECO for the run record: the die, the committed set and the
 # synchronizer reset
 .PHONY: cfr-picture
