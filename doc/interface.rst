@@ -512,12 +512,13 @@ edge, and a write of 0x10 or 0x20 clears only the one flag.
        synchronizers; a reserved header parsed after the reset sets the flag
        as usual
 
-A config reset clears the register file's side of the handshake but not the
-request, so a header parsed before or during the reset sets the flag after
-it. A header whose flag was set less than one clk_core period before
-rst_cfg_n falls can still hold its request then, and sets the flag once more
-after the reset. Releases 1.1 to 1.3 also clear the core's acknowledge
-synchronizer with a config reset, and there the bound is 4 Tcore. A core or link reset clears both
+A config reset clears the register file's side of the handshake and the
+first stage of the core's acknowledge synchronizer but not the request, so a
+header parsed before or during the reset sets the flag after it. A header
+whose flag was set less than 2 Tcore before rst_cfg_n falls can still hold
+its request then, and sets the flag once more after the reset. Releases 1.1
+to 1.3 clear both stages of that synchronizer, and there the bound is
+4 Tcore. A core or link reset clears both
 sides of the request path together, so that no handshake restarts against a
 stale acknowledge. A header whose set edge falls within a flop's recovery time
 of the start of a core or link reset may set the flag or be lost. STATUS
@@ -639,7 +640,7 @@ fit it.
 Release 1.4
 ===========
 
-Release 1.4 is release 1.3 with the config reset kept from the core side. Its
+Release 1.4 is release 1.3 with the config reset kept from the core's logic. Its
 ports, pins, registers, REVISION value (0x00000101), rated clocks, scan chains
 and the values at every port in every cycle of functional mode are release
 1.3's, except around a config reset. There releases 1.0 to 1.3 have a fault

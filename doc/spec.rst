@@ -449,21 +449,24 @@ synchronizer in its domain. A core or link reset also holds both sides of
 every crossing that touches it, and no port accepts a transfer while the logic
 behind it is in reset.
 
-A config reset clears only flops of the config domain. The core sees it as
-the fall of the start request, the picture acknowledge and the stream error
-acknowledge, through its own two-stage synchronizers, which the core reset
-alone clears. The committed set has no reset, because the core may be copying
-it when a config reset begins; the reset clears COMMITTED, so the set is not
-taken again before a commit has written it. No level or datum that the
+A config reset clears the register file, and the core sees it as the fall of
+the start request, the picture acknowledge and the stream error acknowledge.
+It also empties the first stage of the core's synchronizer of each of these
+levels, so that a level that has not passed the first stage when the reset
+begins is not passed on. The second stages, which the core's logic reads,
+take the core reset alone, so each level falls for every reader at the same
+clk_core edge. The committed set has no reset, because the core may be
+copying it when a config reset begins; the reset clears COMMITTED, so the set
+is not taken again before a commit has written it. No level or datum that the
 running core samples therefore changes at an instant unrelated to clk_core,
 whatever order the edges of one reset reach the flops in. The BUSY level of
 the core is kept over a config reset too: its synchronizer in the config
 domain is cleared by the core and link resets only, so that after a config
 reset the register file still sees a decoding core as busy. The core's stream
 error request is not cleared by a config reset, so an event raised before it
-is delivered after it. Releases 1.0 to 1.3 also clear the core-side
-synchronizers and the committed set with the config reset, which is a fault
-of theirs (Release 1.4). Each reset alone has this effect:
+is delivered after it. Releases 1.0 to 1.3 clear both stages of the
+core-side synchronizers and the committed set with the config reset, which
+is a fault of theirs (Release 1.4). Each reset alone has this effect:
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +496,9 @@ of theirs (Release 1.4). Each reset alone has this effect:
        contents, which are not taken again before a commit. The core finishes
        the picture in progress with its own copy of the parameters and waits
        for a commit before the next picture. At a picture start it takes the
-       set committed before the reset if the acknowledge had reached the
-       core's synchronizer before the reset cleared it, and otherwise waits
-       for a commit. From release 1.1
+       set committed before the reset if the acknowledge had passed the first
+       stage of the core's synchronizer when the reset began, and otherwise
+       waits for a commit. From release 1.1
        STREAM_ERROR is cleared, and a stream error event raised before or
        during the reset sets it after the reset.
 
@@ -1076,25 +1079,25 @@ the branch net that drives read_enable's leaf buffer, at the same depth and
 with no clock gate. Repair may add cells but moves none; the touched nets are
 routed again and the layout is filled.
 
-Release 1.4, config reset kept from the core
-============================================
+Release 1.4, config reset kept from running core logic
+======================================================
 
-In releases 1.0 to 1.3 the synchronized config reset also clears the core's
-synchronizers of the start and picture handshakes and, from release 1.1, of
-the stream error acknowledge, through an AND with the core reset, and it
-clears the committed set in the register file. The two paths are bounded by
-the crossing constraints but not ordered, and the sequencer and the error
-request keep running through a config reset. When the clear of the committed
-set comes first at the edge at which the sequencer copies it, the core takes
-the reset values (16 blocks a slice, one slice, fill target 16) and decodes
-the rest of the stream wrongly until a core reset. When the clear reaches the
-synchronizers at an edge, flops that read one synchronizer can disagree: the
+In releases 1.0 to 1.3 the synchronized config reset clears both stages of
+the core's synchronizers of the start and picture handshakes and, from
+release 1.1, of the stream error acknowledge, through an AND with the core
+reset, and it clears the committed set in the register file. The paths are
+bounded by the crossing constraints but not ordered, and the sequencer and
+the error request keep running through a config reset. When the clear of the
+committed set comes first at the edge at which the sequencer copies it, the
+core takes the reset values (16 blocks a slice, one slice, fill target 16)
+and decodes the rest of the stream wrongly until a core reset. When the clear
+of a second stage comes at an edge, flops that read it can disagree: the
 sequencer can drop its picture request and stay in its copy state, or mark
-itself busy and stay idle, and either hangs the core with BUSY at 1; the error
-request can drop both its request and the pending event. Release 1.4 mends
-this with an ECO on the routed release 1.3 database. Its ports, pins, register
-map, REVISION value (0x00000101), rated clocks and scan chains are release
-1.3's.
+itself busy and stay idle, and either hangs the core with BUSY at 1; the
+error request can drop both its request and the pending event. Release 1.4
+mends this with an ECO on the routed release 1.3 database. Its ports, pins,
+register map, REVISION value (0x00000101), rated clocks and scan chains are
+release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -1103,34 +1106,39 @@ map, REVISION value (0x00000101), rated clocks and scan chains are release
      - Release 1.4
    * - RTL
      - the start and picture synchronizers and the error request's
-       acknowledge synchronizer take the core reset alone; the committed set
-       has no reset, and its clock gate opens on a commit write alone
+       acknowledge synchronizer are sync_2ff_clear: the config reset empties
+       the first stage, and the second stage takes the core reset alone; the
+       committed set has no reset, and its clock gate opens on a commit write
+       alone
    * - constraints
-     - the bound from the config reset synchronizer to clk_core is gone, since
-       the config reset reaches no clk_core flop
+     - unchanged but for comments; the bound from the config reset
+       synchronizer to clk_core now ends at the three first stages
    * - layout
-     - a buffer from the core reset in place of the AND gate, six tie cells
-       holding the committed set's 41 reset pins high, the clock gate's enable
-       taken from a copy of the commit write; the AND gate, the gate enable's
-       NAND and two reset buffers that fed only the committed set are removed
+     - a buffer from the core reset driving the three second stages' reset
+       pins, six tie cells holding the committed set's 41 reset pins high,
+       the clock gate's enable taken from a copy of the commit write; the
+       gate enable's NAND and two reset buffers that fed only the committed
+       set are removed
    * - sign-off
      - its own configuration, vdcm_edec_150_eco2, with the release 1.3 layout
        as frozen start
 
-With the change, the config reset reaches the core only as falling handshake
-levels through two-stage synchronizers, whose readers see each level change at
-a clk_core edge. The committed set cannot change under a copy: only a COMMIT
-writes it, and the register file holds a COMMIT back while the set is held
-for the core. A config reset at a picture start lets the core copy the set
-committed before the reset, when the acknowledge had reached the core's
-synchronizer, or wait for the commit after the reset.
+A first stage changes at the reset's own instant, but only the second stage
+reads it, as it reads the first stage's possibly metastable output in normal
+operation. The second stage changes at clk_core edges only, so the sequencer
+and the error request see each level fall at one edge. The committed set
+cannot change under a copy: only a COMMIT writes it, and the register file
+holds a COMMIT back while the set is held for the core. A config reset at a
+picture start lets the core copy the set committed before the reset, when
+the acknowledge had passed the first stage, or wait for the commit after the
+reset, when it had not.
 
-The stream error acknowledge is no longer cleared on the core side, so a
-request whose acknowledge has reached the core's synchronizer is taken as
-delivered. A header whose flag was set less than one clk_core period before
-rst_cfg_n falls can still hold its request, and sets the flag once more after
-the reset; one whose flag was set earlier is cleared by the reset and not
-set again. In releases 1.1 to 1.3 the same holds with four clk_core periods.
+A stream error request whose acknowledge has passed the first stage of its
+synchronizer when the reset begins is taken as delivered. A header whose flag
+was set less than two clk_core periods before rst_cfg_n falls can still hold
+its request, and sets the flag once more after the reset; one whose flag was
+set earlier is cleared by the reset and not set again. In releases 1.1 to
+1.3 the interface gives four clk_core periods.
 
 The testbench checks the change on a copy of the top level in which the
 config reset reaches everything but the register file 3 ns late, standing in
