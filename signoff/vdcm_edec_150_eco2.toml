@@ -159,10 +159,12 @@ max = 3
 
 # the budget: a buffer of the core reset for the synchronizers' second
 # stages, a tie cell for each group of up to seven committed set registers
-# (six for 41), and up to five repeater or hold cells from repair
+# (six for 41), two inverters for each of the three committed set registers
+# that synthesis kept inverted for a reset value of 1, and up to five
+# repeater or hold cells from repair
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 18
 
 # power at the workload's activity, at the power check's corner
 [[goal]]

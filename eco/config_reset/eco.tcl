@@ -306,6 +306,60 @@ while {[llength $left]} {
     incr group
 }
 
+# committed set registers of reset value 1
+# the kit's scan flop resets to 0, so synthesis kept a register whose reset
+# value is 1 inverted, with an inverting gate at D and readers of the inverse
+# at Q. without a reset the patched RTL's synthesis keeps the true value, and
+# so does the layout now: an inverter at D, and one at Q for every reader but
+# the scan chain, whose shift order and polarity stay as they are
+proc scan_only {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+set inverted 0
+foreach flop $committed {
+    if {![regexp {_PP1P_$} [$flop getName]]} {
+        continue
+    }
+    set place [inst_center $flop]
+    set d_net [pin_net $flop D]
+    set d_true [new_net u_regs.eco_committed_d$inverted]
+    add_cell sg13g2_inv_1 u_regs.eco_committed_d_inv$inverted $place [list A $d_net Y $d_true]
+    reconnect $flop D $d_true
+    set q_net [pin_net $flop Q]
+    set q_inverse [new_net u_regs.eco_committed_q_n$inverted]
+    set q_inverter [add_cell sg13g2_inv_1 u_regs.eco_committed_q_inv$inverted $place [list A $q_net Y $q_inverse]]
+    set moved {}
+    foreach iterm [$q_net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $q_inverter || [scan_only $iterm]} {
+            continue
+        }
+        lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        reconnect [$iterm getInst] [[$iterm getMTerm] getName] $q_inverse
+    }
+    mark_changed $q_net
+    if {![llength $moved]} {
+        error "[$flop getName] has no reader apart from the scan chain"
+    }
+    note "committed set: [$flop getName] kept true, inverters at D and at Q for [join $moved {, }]"
+    incr inverted
+}
+
 # committed set clock gate
 # the gate's enable is a NAND of the config reset and the inverse of the
 # commit write; the gate takes the commit write from the nearest copy of that
