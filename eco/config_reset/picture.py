@@ -8,6 +8,7 @@ import sys
 
 FILLER_PREFIXES = ("FILLER", "sg13g2_fill_")
 TIE_PREFIX = "u_regs.eco_committed_tie"
+INVERTER_PREFIXES = ("u_regs.eco_committed_d_inv", "u_regs.eco_committed_q_inv")
 COMMITTED_PREFIX = "u_regs.cm_"
 CLOCK_GATE = "u_regs.u_gate_committed.u_cell"
 SYNC_BUFFER = "eco_sync_core_reset_buffer"
@@ -543,6 +544,7 @@ def main():
 
         # cells of the two windows
         ties = sorted(name for name in design["added"] if name.startswith(TIE_PREFIX))
+        inverters = sorted(name for name in design["added"] if name.startswith(INVERTER_PREFIXES))
         committed = sorted(name for name in components if name.startswith(COMMITTED_PREFIX))
         if not ties:
             raise ValueError(f"{args.eco_def}: no added cell named {TIE_PREFIX}*")
@@ -589,7 +591,7 @@ def main():
 
     # windows
     committed_window = window_around(
-        design, [box_of(design, sizes, name) for name in ties + committed]
+        design, [box_of(design, sizes, name) for name in ties + inverters + committed]
         + [box for net in tie_nets for box in wire_boxes(design["routes"][net])], COMMITTED_WINDOW)
     reset_window = window_around(
         design, [box_of(design, sizes, name) for name in flops + [SYNC_BUFFER]]
@@ -609,11 +611,13 @@ def main():
     groups = [
         ("tie", "added tie cells", 0x2CA02C, 0x000000, ties,
          lambda name: (f"tie{name[len(TIE_PREFIX):]}", "beside")),
+        ("inverter", "added inverters, D and Q", 0x9B59B6, 0x000000, inverters,
+         lambda name: (("d" if "_d_inv" in name else "q") + name[-1], "beside")),
         ("gate", "clock gate of the committed set", 0xF2A900, 0x7A5A00, gates, lambda name: ("clock gate", "beside")),
         ("register", f"committed set registers ({len(committed)})", 0xD6E4F5, 0x1F5FBF, committed, register_label),
     ]
     os.makedirs(args.out, exist_ok=True)
-    title = f"committed set, {len(ties)} tie cells on {len(committed)} registers"
+    title = f"committed set, {len(ties)} tie cells on {len(committed)} registers, {len(inverters)} inverters"
     path = os.path.join(args.out, "eco_committed_set.png")
     height = draw_window(title, committed_window, design, start, sizes, widths, groups, tie_nets, note, path,
                          args.width)

@@ -9,7 +9,7 @@ release 1.3 (build/eco/read_on_demand/layout/vdcm_edec.odb, rebuilt by make
 from the committed files). It removes the filler cells, fixes every other
 cell, finds the cells to edit by query, makes the edits, routes the touched
 nets again, fills the layout and writes the database, DEF and GDS. The
-figures below come from the layout built at commit c148dfc, the stage's
+figures below come from the layout built at commit 759e1bc, the stage's
 report (eco_report.txt) and the project's own checks on that layout.
 
 Cause
@@ -39,8 +39,17 @@ A first version took the config reset off both stages. It passed the config
 reset sweep but failed the locked testbench's resets run with 20 errors
 ("out_valid high while the core must be idle"): the acknowledge that the
 register file raised one core cycle before the reset had reached the first
-stage, and the core copied the set and decoded. That version never landed
-on main as a release; its layout was not signed off.
+stage, and the core copied the set and decoded.
+
+The second version (commit c148dfc) failed the sign-off command's equiv
+check: three committed set registers whose reset value was 1
+(cm_fill_target[4], cm_picture_slices[0], cm_slice_blocks[4]) were kept
+inverted by release 1.2's synthesis, since the kit's scan flop resets to 0,
+while the new synthesis without a reset keeps them true; the check pairs
+registers by name, so they and the sequencer's three copies of them
+differed. The stage now turns them true with an inverter at D and one at Q
+for every functional reader, and the scan chain keeps reading Q, so its
+order and polarity stay. Neither earlier version was signed off.
 
 Edits
 =====
@@ -56,13 +65,16 @@ From the stage's report::
     committed set: tie 3 at (892.4, 95.8) um to 7 registers
     committed set: tie 4 at (936.0, 65.6) um to 7 registers
     committed set: tie 5 at (926.6, 93.9) um to 6 registers
+    committed set: u_regs.cm_fill_target\[4\]$_DFFE_PP1P_ kept true, inverters at D and at Q for _46195_/A
+    committed set: u_regs.cm_picture_slices\[0\]$_DFFE_PP1P_ kept true, inverters at D and at Q for _37027_/A, _37014_/A1
+    committed set: u_regs.cm_slice_blocks\[4\]$_DFFE_PP1P_ kept true, inverters at D and at Q for _36873_/A
     committed gate: enable from net3938, the inverse of net3946, in place of _27922_
       rebuffer3082 (sg13g2_buf_1) drives nothing now and is removed
       rebuffer3080 (sg13g2_buf_1) drives nothing now and is removed
     cells removed: 3 (_27922_, rebuffer3082, rebuffer3080)
     repair added 0 cells
-    cells added: 7, removed: 3, start cells moved or resized: 0
-    nets routed: 17, of which 10 start nets routed again
+    cells added: 13, removed: 3, start cells moved or resized: 0
+    nets routed: 29, of which 16 start nets routed again
     router violations: 0
     wiring faults: 0
     func mode on the flow's extraction: setup 0.421 ns, hold 0.140 ns
@@ -82,14 +94,15 @@ proves the result equal to the patched RTL.
 
 The committed set's registers lie in the south band beside the register
 file's read mux, and each tie cell sits at the centre of its group of up to
-seven. The tie nets are 59 to 156 um long, on Metal1 to Metal3.
+seven. The tie nets are 59 to 156 um long, on Metal1 to Metal3. The
+inverters (d0 to d2, q0 to q2) stand beside the three registers kept true.
 
 .. image:: eco_sync_reset.png
    :width: 60%
 
 The new buffer stands beside the picture synchronizer's second stage, on the
 core reset net that fed the AND gate (7 loads with it), and drives the three
-second stages.
+second stages over 51.5 um of Metal2 and Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +116,9 @@ second stages.
    * - sg13g2_tiehi, the committed set's reset pins
      - 6
      -
+   * - sg13g2_inv_1, at D and Q of the three registers kept true
+     - 6
+     -
    * - sg13g2_nand2_1, the committed gate's enable
      -
      - 1
@@ -110,17 +126,20 @@ second stages.
      -
      - 2
    * - all
-     - 7
+     - 13
      - 3
 
-The budget of the configuration's goal, at most 12 cells added, is one
-buffer, six tie cells (41 registers in groups of up to seven) and up to five
-repair cells; at most 3 removed.
+The budget of the configuration's goal, at most 18 cells added, is one
+buffer, six tie cells (41 registers in groups of up to seven), two inverters
+for each register kept true and up to five repair cells; at most 3 removed.
+The 16 start nets routed again are the six reset nets that lost or gained
+pins, the three registers' D and Q nets, the AND gate's output and core
+input, and the commit write's two copies at the clock gate.
 
 Own checks on the ECO layout
 ============================
 
-``make cfr-checks`` at commit c148dfc, on this layout:
+``make cfr-checks`` at commit 759e1bc, on this layout:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +180,8 @@ Function checks
      - 80 of 80 points pass; the delay reaches the three first stages
    * - sign-off command's bench, 17 items (12 locked runs)
      - pass
-     - pass (signoff run --only bench on commit c148dfc's sources)
+     - pass (signoff run --only bench on the sources of commit c148dfc,
+       whose RTL the last commit does not change)
    * - port traces of the twelve locked runs (make cfr-trace-compare)
      -
      - equal to release 1.3's at every clock edge
