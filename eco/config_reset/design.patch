@@ -38,3 +38,12 @@
    ],
    "inc": [],
    "clocks": [
+@@ -87,7 +88,7 @@
+   "flow": {
+     "config": "flow/flow.mk",
+     "sdc": [
+-      "grade150/constraints/vdcm_edec_func.sdc"
++      "build/eco/config_reset/src/constraints/vdcm_edec_func.sdc"
+     ]
+   },
+   "goal": {
