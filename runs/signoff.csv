@@ -50,6 +50,23 @@ vdcm_edec_150_eco1,setup_slack_ns,0.418888
 vdcm_edec_150_eco1,synth_cells,30985
 vdcm_edec_150_eco1,timed_endpoints,21382
 vdcm_edec_150_eco1,wire_length_um,2.6042e+06
+vdcm_edec_150_eco2,bench_cycles_per_block,4
+vdcm_edec_150_eco2,bench_dense_cycles_per_block,4
+vdcm_edec_150_eco2,bench_link_words_per_block,3.235
+vdcm_edec_150_eco2,bench_picture_cycles_per_block,4.234
+vdcm_edec_150_eco2,cell_area_um2,621477
+vdcm_edec_150_eco2,core_area_um2,3.36413e+06
+vdcm_edec_150_eco2,die_area_um2,3.44579e+06
+vdcm_edec_150_eco2,excepted_endpoints,520
+vdcm_edec_150_eco2,exceptions,27
+vdcm_edec_150_eco2,hold_slack_ns,0.133587
+vdcm_edec_150_eco2,max_delays_ns,54.999
+vdcm_edec_150_eco2,period_ns,6.666
+vdcm_edec_150_eco2,power_mw,45.6497
+vdcm_edec_150_eco2,setup_slack_ns,0.418888
+vdcm_edec_150_eco2,synth_cells,31079
+vdcm_edec_150_eco2,timed_endpoints,21341
+vdcm_edec_150_eco2,wire_length_um,2.60423e+06
 vdcm_edec_eco1,bench_cycles_per_block,4
 vdcm_edec_eco1,bench_dense_cycles_per_block,4
 vdcm_edec_eco1,bench_link_words_per_block,3.236
