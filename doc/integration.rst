@@ -315,7 +315,9 @@ Clocks and resets
 clk_core, clk_link and clk_cfg are asynchronous to each other and each has its
 own active-low reset, asserted asynchronously and released inside the block.
 The top level can release the resets in any order. A reset of the link or core
-domain alone stops decoding. Software then restarts the receiver at a picture
+domain alone stops decoding. On releases 1.0 to 1.3, assert rst_cfg_n only
+while BUSY reads 0 and no START write is waiting, or together with
+rst_core_n (interface, Release 1.4). Software then restarts the receiver at a picture
 start and writes the start command after it. link_ready stays low from the
 reset until the core has taken that command, so no word that the receiver
 sent before its restart is taken.
@@ -438,3 +440,37 @@ takes release 1.2's place in the chip with these changes.
      - the read-back with the kit's own Liberty is 0.194 ns under the
        sign-off run at the func slow corner, as for release 1.2, and equal to
        it with the Liberty that the sign-off command times with
+
+Release 1.4, config reset kept from running core logic
+======================================================
+
+``make cfr-views`` writes every view of release 1.4 into
+build/eco/config_reset/views from the ECO's layout, with the same files and
+uses as above, and ``make signoff`` builds them with the rest. Release 1.4
+takes release 1.3's place in the chip with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+   * - ports, pins, pin order, outline, keep-out
+     - release 1.3's; the LEF abstract is byte for byte the grade's
+       (checks/pins.py: 0 differences, 337 pins)
+   * - clocks, port budgets, register map, REVISION
+     - release 1.3's; REVISION reads 0x00000101
+   * - hand-off constraints
+     - release 1.3's, with comments that say what the config reset's bound
+       to clk_core ends at (the first stages of the core's handshake
+       synchronizers)
+   * - behaviour in functional mode
+     - every port sees release 1.3's values in every cycle of the twelve
+       testbench runs (make cfr-trace-compare); a config reset at the core's
+       copy of the committed set or its take of START no longer lets the core
+       decode with the reset values or hang (interface, Release 1.4)
+   * - scan chains
+     - release 1.3's lengths and order
+   * - timing views
+     - the read-back with the kit's own Liberty gives +0.225 ns of setup at
+       the func slow corner, as for release 1.3
+

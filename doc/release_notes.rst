@@ -127,6 +127,13 @@ Release 1.3 weaknesses
   read enable uses it, and the equivalence check proves the netlist equal to
   the RTL.
 - Release 1.2's weaknesses other than the extra reads stand.
+- Fault, mended in release 1.4: the config reset clears both stages of the
+  core's start, picture and stream error synchronizers and the committed set
+  by paths that nothing orders, so a config reset within a few ns of the
+  core's copy of the committed set or of its take of START can make the core
+  decode with the register reset values or hang until a core reset, and one
+  while a stream error request waits can lose the event (interface, Release
+  1.4).
 
 Release 1.2, the 150 MHz grade
 ==============================
@@ -251,6 +258,13 @@ Release 1.2 weaknesses
   19 to 21 mW at the slow corner.
 - The lane loop's 15% shortening comes from synthesis at the grade's clock;
   the restructured window that was tried is not in the release.
+- Fault, mended in release 1.4: the config reset clears both stages of the
+  core's start, picture and stream error synchronizers and the committed set
+  by paths that nothing orders, so a config reset within a few ns of the
+  core's copy of the committed set or of its take of START can make the core
+  decode with the register reset values or hang until a core reset, and one
+  while a stream error request waits can lose the event (interface, Release
+  1.4).
 
 Testbench after release 1.1
 ===========================
@@ -412,6 +426,13 @@ Release 1.1 weaknesses
   fourth-edge case that the interface allows is never exercised.
 * The frozen check leaves filler cells out of its counts, so the [frozen]
   table has no filler exception, though the plan called for one.
+* Fault, mended in release 1.4: the config reset clears both stages of the
+  core's start, picture and stream error synchronizers and the committed set
+  by paths that nothing orders, so a config reset within a few ns of the
+  core's copy of the committed set or of its take of START can make the core
+  decode with the register reset values or hang until a core reset, and one
+  while a stream error request waits can lose the event (interface, Release
+  1.4).
 * Release 1.0's weaknesses below hold for release 1.1 too.
 
 Release 1.0
@@ -557,3 +578,15 @@ Known weaknesses
 * A legalizer that ignores the abstract's OVERLAP shapes moves cells out of
   the keep-out.
 * The IR-drop feed points assume the chip's TopMetal2 grid.
+* Fault, mended in release 1.4: the config reset clears both stages of the
+  core's start and picture synchronizers and the committed set by paths that
+  nothing orders, so a config reset within a few ns of the core's copy of
+  the committed set or of its take of START can make the core decode with
+  the register reset values or hang until a core reset (interface, Release
+  1.4).
+* The whole-picture rate of 4.4 cycles per block is missed at high fill
+  targets by streams whose bits sit mostly in one substream. The stream of
+  the testbench run picture_rate_heavy gives 4.648 at fill target 64 at
+  115 MHz and meets the rate up to fill target 37; at the grade's clocks
+  (releases 1.2 to 1.4) it gives 4.695 and meets it up to 33 (specification,
+  Picture rate). The miss is open in every release.
