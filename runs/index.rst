@@ -226,3 +226,30 @@ without the eight SRAMs (1,205,201 um2).
      - n/a (incremental route)
      - 0
      - 621,416
+   * - `Release 1.4 ECO: config reset kept from running core logic <cfr-eco-2026-12-21/record.rst>`__
+     - 759e1bc
+     - ECO stage on the routed release 1.3 database: 13 cells added, 3 removed, none moved; routed, filled, GDS
+     - +0.421 (flow's extraction)
+     - 0
+     - +0.140 (fast, flow's extraction)
+     - n/a
+     - 0 router violations
+     - 621,477
+   * - `Release 1.4: whole sign-off run with the record <signoff-150-eco2-2026-12-21/record.rst>`__
+     - 759e1bc (layout), af988db (record rows)
+     - GDS, whole sign-off with --record: SIGNOFF PASS, 30 checks; power 45.65 mW
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - 0
+     - 0
+     - 621,477
+   * - `Whole-picture rate of streams held in one substream <picture-rate-heavy-2026-12-21/record.rst>`__
+     - 1ef91a4
+     - testbench run picture_rate_heavy on the RTL of releases 1.1, 1.3 and 1.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
