@@ -2,6 +2,136 @@
 vdcm_edec releases
 =========================
 
+Release 1.4, config reset kept from running core logic
+======================================================
+
+Release 1.4 of vdcm_edec is release 1.3 with the fault of the config reset
+mended: an ECO on the routed release 1.3 database. In releases 1.0 to 1.3 a
+config reset clears the core's handshake synchronizers and the committed set
+by paths that nothing orders, so that, depending on the layout, a config
+reset within a few ns of the core's copy of the committed set can make it
+decode with the register reset values, and one at the take of START or the
+copy can hang it until a core reset. Its ports, pins, clocks, register map,
+REVISION value (0x00000101), scan chains and the values at every port in the
+twelve testbench runs are release 1.3's. Its sign-off level is
+vdcm_edec_150_eco2, whose configuration includes the grade's locked limits.
+The sign-off command's whole run with the record gave SIGNOFF PASS with 30
+checks (runs/signoff-150-eco2-2026-12-21).
+
+What changed from release 1.3
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+   * - synchronizers
+     - the core's start, picture and stream error acknowledge synchronizers
+       are sync_2ff_clear: a config reset empties the first stage, and the
+       second stage, which the core's logic reads, takes the core reset alone
+   * - committed set
+     - no reset; the config reset clears COMMITTED, so the set is not taken
+       before a commit writes it; its clock gate opens on a commit write alone
+   * - constraints
+     - release 1.3's; comments say what the config reset's bound to clk_core
+       ends at
+   * - layout
+     - 13 cells added on the routed release 1.3 layout (a buffer of the core
+       reset for the three second stages, six tie cells for the committed
+       set's reset pins, six inverters that keep three committed set
+       registers true), 3 removed (a NAND gate and two reset buffers), none
+       moved or resized; 29 nets routed
+   * - sources
+     - eco/config_reset/: the RTL, design and constraint patches applied by
+       make to a copy of release 1.3's sources, the ECO stage, the config
+       reset sweep with its testbench and top level copy script, the port
+       trace compare against release 1.3, and the pictures
+   * - sign-off
+     - signoff/vdcm_edec_150_eco2.toml: the release 1.3 DEF as frozen start
+       with the three removed cells listed, goals of cells_moved 0,
+       cells_removed at most 3, cells_added at most 18, macro_power_mw at
+       most 8 and power_mw at most 52, and nine planted faults, one of them
+       its own (release 1.3's config reset paths under the sweep)
+
+Release 1.4 figures
+-------------------
+
+From the whole sign-off run with the record on the ECO layout of commit
+759e1bc (runs/signoff-150-eco2-2026-12-21), unless the Source column names
+the project's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - config reset sweep, 0.1 to 4.0 ns before the copy edge and the take of
+       START, the clear delayed 3 ns to all but the register file
+     - 80 of 80 points pass (release 1.3: 30 of the 40 copy-edge points fail)
+     - make cfr-reset-test, make cfr-reset-before
+   * - port traces against release 1.3, twelve runs
+     - equal at every clock edge
+     - make cfr-trace-compare
+   * - setup slack, func, slow / typical / fast
+     - +0.419 / +1.211 / +1.661 ns
+     - sign-off run
+   * - hold slack, func, slow / typical / fast
+     - +0.407 / +0.272 / +0.134 ns
+     - sign-off run
+   * - setup slack, shift, slow
+     - +17.73 ns
+     - sign-off run
+   * - power at the grade's clocks, workload run, typical corner
+     - 45.65 mW, of which the SRAMs 2.22 mW
+     - sign-off run
+   * - static IR drop
+     - 0.45% VDD, 0.54% VSS
+     - sign-off run
+   * - skew, clk_core / clk_link / clk_cfg; insertion, clk_core
+     - 0.314 / 0.061 / 0.021 ns; 0.961 to 1.276 ns
+     - checks/clock_skew.tcl
+   * - cells added, moved, removed
+     - 13 of a budget of 18; 0; 3 of 3
+     - sign-off run, goals
+   * - throughput, workload / dense / whole picture
+     - 4.000 / 4.000 / 4.234 cycles per block
+     - sign-off run, bench
+   * - mutants caught, coverage
+     - 29 of 30, 19 of 20; 99.3% of lines, 98.3% of branches
+     - sign-off run
+   * - manufacturability checks
+     - 0 trunk wires below Metal4, 0 padding violations, 0 shapes on reserved
+       Metal5 tracks
+     - checks/
+   * - ECO netlist against the patched RTL
+     - EQUIVALENT
+     - make cfr-eqcheck
+   * - read-back of the views, func slow setup
+     - +0.225 ns with the kit's Liberty, as for release 1.3 (open)
+     - make cfr-views
+
+Release 1.4 weaknesses
+----------------------
+
+- A config reset empties the first stages asynchronously, so the second
+  stage of a synchronizer can sample a first stage that changes at that
+  instant, once for each config reset, as it samples a possibly metastable
+  first stage in normal operation.
+- The config reset sweep writes the same parameters after the reset as
+  before it, so it tells the reset values from a committed set but not one
+  committed set from another; it covers the first picture's copy and the
+  first START, not later copies or the stream error acknowledge.
+- The core and link resets still clear the register file's BUSY, core-up
+  and stream error request synchronizers and err_ack asynchronously while
+  clk_cfg logic runs, the same kind of path in the other direction. An
+  order in which err_ack clears before the request synchronizer's second
+  stage can set STREAM_ERROR once more for a handshake in flight, after
+  software has cleared it; this was found by reading the RTL, and no test
+  orders those edges.
+- The whole-picture rate miss and release 1.3's weaknesses stand.
+
 Release 1.3, port B reads on demand
 ===================================
 
