@@ -16,7 +16,10 @@ REVISION value (0x00000101), scan chains and the values at every port in the
 twelve testbench runs are release 1.3's. Its sign-off level is
 vdcm_edec_150_eco2, whose configuration includes the grade's locked limits.
 The sign-off command's whole run with the record gave SIGNOFF PASS with 30
-checks (runs/signoff-150-eco2-2026-12-21).
+checks (runs/signoff-150-eco2-2026-12-21), and its release-bar run SIGNOFF
+PASS with 32, the record check and all nine planted faults caught
+(runs/signoff-150-eco2-release-2026-12-22). ``make signoff`` of every
+release from a fresh clone was not run for release 1.4.
 
 What changed from release 1.3
 -----------------------------

@@ -253,3 +253,12 @@ without the eight SRAMs (1,205,201 um2).
      - n/a
      - n/a
      - n/a
+   * - `Release 1.4: sign-off run with the release bars <signoff-150-eco2-release-2026-12-22/record.rst>`__
+     - 759e1bc (layout), ad3419f (clone)
+     - whole sign-off with --release: SIGNOFF PASS, 32 checks; record 19 of 19, planted faults 9 of 9
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - 0
+     - 0
+     - 621,477
