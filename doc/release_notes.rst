@@ -18,8 +18,10 @@ vdcm_edec_150_eco2, whose configuration includes the grade's locked limits.
 The sign-off command's whole run with the record gave SIGNOFF PASS with 30
 checks (runs/signoff-150-eco2-2026-12-21), and its release-bar run SIGNOFF
 PASS with 32, the record check and all nine planted faults caught
-(runs/signoff-150-eco2-release-2026-12-22). ``make signoff`` of every
-release from a fresh clone was not run for release 1.4.
+(runs/signoff-150-eco2-release-2026-12-22). ``make signoff`` in a fresh
+clone of commit 21ee7f7 gave SIGNOFF PASS with the release bars on all five
+releases' configurations, with every record check and planted fault
+(runs/release-1.4).
 
 What changed from release 1.3
 -----------------------------

@@ -262,3 +262,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0
      - 0
      - 621,477
+   * - `release 1.4: make signoff of all five releases from a fresh clone <release-1.4/record.rst>`__
+     - 21ee7f7
+     - five layouts to GDS, release runs of all five configurations: SIGNOFF PASS, record 19 of 19 each, faults caught 8 of 8, 4 of 4, 10 of 10, 12 of 12 and 9 of 9
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - n/a (incremental route)
+     - 0
+     - 621,477

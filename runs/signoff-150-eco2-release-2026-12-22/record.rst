@@ -76,6 +76,6 @@ figures are those of the whole run.
 What the run does not cover
 ===========================
 
-``make signoff`` from a fresh clone, which rebuilds every release and runs
-all five configurations with the release bars, was not run for release 1.4;
-the last such run is release 1.3's (runs/release-1.3).
+This run used the project tree's build. ``make signoff`` from a fresh clone,
+which rebuilds every release and runs all five configurations with the
+release bars, came after it (runs/release-1.4).

@@ -26,9 +26,12 @@ caught).** Release 1.4's layout is
 an ECO on the routed release 1.3 database: 13 cells added, 3 removed, none
 moved ([sign-off run](runs/signoff-150-eco2-2026-12-21/record.rst),
 [release-bar run](runs/signoff-150-eco2-release-2026-12-22/record.rst),
-[ECO run](runs/cfr-eco-2026-12-21/record.rst)). `make signoff` from a fresh
-clone, which rebuilds and signs off every release with the release bars, was
-last run for release 1.3 (below) and not repeated for release 1.4.
+[ECO run](runs/cfr-eco-2026-12-21/record.rst)). `make signoff` in a fresh
+clone of commit 21ee7f7 with an empty build folder rebuilt all five releases
+and gave SIGNOFF PASS with the release bars on each configuration (release
+1.4: 32 checks, record 19 of 19, 9 of 9 planted faults), and make exited 0
+after the scan shift, four-state, lane, occupancy, port trace and config
+reset checks ([release 1.4 run](runs/release-1.4/record.rst)).
 
 In releases 1.0 to 1.3 the synchronized config reset clears both stages of
 the core's start, picture and stream error synchronizers and, by another
@@ -160,8 +163,10 @@ ECO layout of commit 759e1bc
 ([record](runs/signoff-150-eco2-2026-12-21/record.rst)) and the project's
 own checks on that layout ([ECO run](runs/cfr-eco-2026-12-21/record.rst)),
 unless the From column says otherwise; its release-bar run
-([record](runs/signoff-150-eco2-release-2026-12-22/record.rst)) gave the
-same figures and caught its nine planted faults. Release 1.3 figures are from its whole sign-off run with the record on the
+([record](runs/signoff-150-eco2-release-2026-12-22/record.rst)) and the
+release run of all five releases from a fresh clone
+([record](runs/release-1.4/record.rst)) gave the same figures and caught its
+nine planted faults. Release 1.3 figures are from its whole sign-off run with the record on the
 ECO layout of commit 3a9a503
 ([record](runs/signoff-150-eco1-2026-12-21/record.rst)) and the project's own
 checks on that layout ([ECO run](runs/rod-eco-2026-12-21/record.rst)), unless
