@@ -2,6 +2,9 @@
 Release 1.4: sign-off run with the release bars
 ======================================================
 
+.. image:: ../cfr-eco-2026-12-21/eco_overview.png
+   :width: 100%
+
 The sign-off command's release run on release 1.4's configuration
 (signoff/vdcm_edec_150_eco2.toml) in a clone of commit ad3419f, on the ECO
 layout of commit 759e1bc, which the clone's make would build unchanged:

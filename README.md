@@ -166,7 +166,12 @@ unless the From column says otherwise; its release-bar run
 ([record](runs/signoff-150-eco2-release-2026-12-22/record.rst)) and the
 release run of all five releases from a fresh clone
 ([record](runs/release-1.4/record.rst)) gave the same figures and caught its
-nine planted faults. Release 1.3 figures are from its whole sign-off run with the record on the
+nine planted faults. The config reset sweep row is from the ECO run record
+(sources of commit c148dfc, whose RTL release 1.4 keeps), and the row of the
+whole picture with a stream held in one substream from the
+[rate run](runs/picture-rate-heavy-2026-12-21/record.rst) at commit 1ef91a4
+(release 1.0 and 1.1 RTL at 115 MHz, release 1.3 and 1.4 RTL at the grade's
+clocks; release 1.2 was not measured). Release 1.3 figures are from its whole sign-off run with the record on the
 ECO layout of commit 3a9a503
 ([record](runs/signoff-150-eco1-2026-12-21/record.rst)) and the project's own
 checks on that layout ([ECO run](runs/rod-eco-2026-12-21/record.rst)), unless
