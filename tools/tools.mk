@@ -143,4 +143,24 @@ define cfr-reset-sim
 	echo "$$status $$(grep -c 'ProcAssertFail' $(2)/reset_test.log)" > $(2)/status
 endef
 
+# reset crossing tests on a release's RTL folder $(1), with the cases and the
+# log in the build folder $(2). the error test gets the copy in which the core
+# reset reaches the stream error request synchronizer late. the simulator's
+# exit status and the count of failed RTL assertions are left in $(2)/status
+define rcx-start-sim
+	$(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 --cache $(2)/cache \
+	    --top start_tb $(addprefix -v ,$(CFR_RESET_MODELS)) $(1)/*.sv eco/reset_crossing/start_tb.sv \
+	    +case=$(2)/start > $(2)/start_test.log 2>&1; \
+	status=$$?; \
+	echo "$$status $$(grep -c 'ProcAssertFail' $(2)/start_test.log)" > $(2)/status
+endef
+
+define rcx-error-sim
+	$(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 --cache $(2)/cache \
+	    --top error_tb $(addprefix -v ,$(CFR_RESET_MODELS)) $(1)/*.sv eco/reset_crossing/error_tb.sv \
+	    +case=$(2)/error > $(2)/error_test.log 2>&1; \
+	status=$$?; \
+	echo "$$status $$(grep -c 'ProcAssertFail' $(2)/error_test.log)" > $(2)/status
+endef
+
 endif
