@@ -37,6 +37,7 @@ include eco/stream_error/eco.mk
 include grade150/grade.mk
 include eco/read_on_demand/eco.mk
 include eco/config_reset/eco.mk
+include eco/reset_crossing/eco.mk
 -include grade150/flow.mk
 -include grade150/checks.mk
 -include proto/model.mk
