@@ -72,22 +72,25 @@ flow-check: $(PLACE_DB)
 # placed netlist, the early sign-off run on the placed DEF, and the
 # four-state, lane and scan shift checks; for release 1.3 its FIFO unit test
 # and the port B reads per word taken, for release 1.4 the config reset
-# sweep. every patched source folder is written first, so that the sides
-# never write the same stamp
-.PHONY: ci-releases ci-grade ci-rod ci-cfr
+# sweep, and for release 1.5 the START and stream error reset tests and the
+# config reset sweep. every patched source folder is written first, so that
+# the sides never write the same stamp
+.PHONY: ci-releases ci-grade ci-rod ci-cfr ci-rcx
 ci:
-	$(MAKE) --no-print-directory eco-sources grade-sources rod-sources cfr-sources
+	$(MAKE) --no-print-directory eco-sources grade-sources rod-sources cfr-sources rcx-sources
 	@mkdir -p build/ci
 	status=0; \
 	$(MAKE) --no-print-directory ci-releases > build/ci/releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory ci-grade > build/ci/grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-rod > build/ci/rod.log 2>&1 & rod=$$!; \
 	$(MAKE) --no-print-directory ci-cfr > build/ci/cfr.log 2>&1 & cfr=$$!; \
+	$(MAKE) --no-print-directory ci-rcx > build/ci/rcx.log 2>&1 & rcx=$$!; \
 	wait $$releases || { status=1; echo "releases: FAIL"; }; \
 	wait $$grade || { status=1; echo "grade: FAIL"; }; \
 	wait $$rod || { status=1; echo "release 1.3: FAIL"; }; \
 	wait $$cfr || { status=1; echo "release 1.4: FAIL"; }; \
-	tail -n 25 build/ci/releases.log build/ci/grade.log build/ci/rod.log build/ci/cfr.log; \
+	wait $$rcx || { status=1; echo "release 1.5: FAIL"; }; \
+	tail -n 25 build/ci/releases.log build/ci/grade.log build/ci/rod.log build/ci/cfr.log build/ci/rcx.log; \
 	exit $$status
 
 ci-releases:
@@ -121,16 +124,25 @@ ci-cfr:
 	$(MAKE) -o $(CFR_SOURCES) -o $(ROD_SOURCES) cfr-reset-test cfr-reset-before
 	$(MAKE) picture-rate-heavy-listed
 
+# release 1.5: the function checks, the START and stream error reset tests,
+# which release 1.4 must fail, and release 1.4's config reset sweep
+ci-rcx:
+	signoff run signoff/$(RCX_CONFIG).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_150_eco3
+	$(MAKE) -o $(RCX_SOURCES) -o $(CFR_SOURCES) rcx-reset-tests
+	$(MAKE) -o $(RCX_SOURCES) rcx-config-reset-test
+
 # sign-off
 # rebuilds release 1.0 from the committed files to GDS, release 1.1 by its ECO
 # on that database, the 150 MHz grade from its own RTL, release 1.3 by its
-# ECO on the grade's database, and release 1.4 by its ECO on release 1.3's;
+# ECO on the grade's database, release 1.4 by its ECO on release 1.3's, and
+# release 1.5 by its ECO on release 1.4's;
 # renews the IR-drop feed points from the final DEFs, writes every release's
-# views, and runs the checks of each routed layout, the five sign-off
+# views, and runs the checks of each routed layout, the six sign-off
 # configurations side by side, the project's own scripts on each final
 # netlist, the port trace compares of releases 1.2 and 1.3 and of releases
-# 1.3 and 1.4, and the config reset sweep of release 1.4, which release 1.3
-# must fail
+# 1.3 and 1.4 and of releases 1.4 and 1.5, the config reset sweep of
+# releases 1.4 and 1.5, which release 1.3 must fail, and the START and stream
+# error reset tests of release 1.5, which release 1.4 must fail
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
 .PHONY: signoff power-sources final-netlist
 
@@ -147,9 +159,9 @@ final-netlist: $(FINAL_GDS)
 # with --only on the checks whose figures are recorded
 SIGNOFF_OPTIONS ?= --release
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE) $(ROD_CONFIG) $(CFR_CONFIG)
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE) $(ROD_CONFIG) $(CFR_CONFIG) $(RCX_CONFIG)
 signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views grade-power-sources grade-netlist grade-views \
-    rod-synth rod-netlist rod-views cfr-synth cfr-netlist cfr-views
+    rod-synth rod-netlist rod-views cfr-synth cfr-netlist cfr-views rcx-synth rcx-netlist rcx-views
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
@@ -157,6 +169,7 @@ signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views g
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory rod-checks || status=1; \
 	$(MAKE) --no-print-directory cfr-checks || status=1; \
+	$(MAKE) --no-print-directory rcx-checks || status=1; \
 	pids=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$config \
@@ -170,6 +183,8 @@ signoff: power-sources final-netlist eco views eco-synth eco-netlist eco-views g
 	$(MAKE) --no-print-directory rod-trace-compare || status=1; \
 	$(MAKE) --no-print-directory cfr-trace-compare || status=1; \
 	$(MAKE) --no-print-directory cfr-reset-test cfr-reset-before || status=1; \
+	$(MAKE) --no-print-directory rcx-trace-compare || status=1; \
+	$(MAKE) --no-print-directory rcx-reset-tests rcx-config-reset-test || status=1; \
 	exit $$status
 
 # hand-off views

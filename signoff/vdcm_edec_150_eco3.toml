@@ -94,8 +94,8 @@ reason = "Gray pointers of the link FIFO, and the single-bit request and acknowl
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_err_req.sync_q1", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
-reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO. in the config domain its assertion empties only the first stages of the BUSY, core-up and stream error request synchronizers, whose one reader each is the second stage, so the register file sees BUSY, core-up and the request fall at a clk_cfg edge; the second stages and err_ack take no core reset. the inputs of those first stages are low, or the constant 1 of core-up, when the reset is released"
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_err_req.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the core reset is asserted asynchronously and released through the core and link reset synchronizers, since it also holds the link side of the link FIFO. in the config domain its assertion empties only the first stage of the BUSY synchronizer, whose one reader is the second stage, so the register file sees BUSY fall at a clk_cfg edge. it clears both stages of the core-up synchronizer at once, so that no START is acknowledged after the reset has begun; its readers are cfg_ack and start_req, and whichever sees the fall first, the write is either acknowledged as taken before the reset or waits for the end of the reset, and the request is withdrawn by the next clk_cfg edge. it clears both stages of the stream error request synchronizer with the request itself, which ends a handshake whose flag is not yet set; err_ack takes the config reset alone and follows the second stage one edge later, so the flag, set while the second stage is high and err_ack low, is never set again for a handshake whose flag was set, whichever of the two sees the fall first. the inputs of these synchronizers are low, or the constant 1 of core-up, when the reset is released"
 
 [[crossing]]
 scheme = "reset"
@@ -115,8 +115,8 @@ reason = "the synchronized config reset empties the first stage of the core's st
 scheme = "reset"
 modes = ["func"]
 from = ["rst_link_n"]
-to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
-reason = "the link reset is asserted asynchronously and released through the link and core reset synchronizers, since it also holds the core. in the config domain it empties the same first stages as the core reset, with the same effect, and clears both stages of the link reset synchronizer, whose one reader is the LINK_RESET flag: the flag sets at the edge at which it sees the fall or at the next, and either edge gives the interface's outcome. the input of that synchronizer is the constant 1"
+to = ["u_regs.u_sync_busy.sync_q1", "u_regs.u_sync_core_reset.sync_q1", "u_regs.u_sync_core_reset.sync_q2", "u_regs.u_sync_err_req.sync_q1", "u_regs.u_sync_err_req.sync_q2", "u_regs.u_sync_link_reset.sync_q1", "u_regs.u_sync_link_reset.sync_q2", "u_rst_core.sync_q1", "u_rst_core.sync_q2", "u_rst_link.sync_q1", "u_rst_link.sync_q2"]
+reason = "the link reset is asserted asynchronously and released through the link and core reset synchronizers, since it also holds the core. in the config domain it clears the same flops as the core reset, with the same effect, and both stages of the link reset synchronizer, whose one reader is the LINK_RESET flag: the flag sets at the edge at which it sees the fall or at the next, and either edge gives the interface's outcome. the input of that synchronizer is the constant 1"
 
 [[crossing]]
 scheme = "qualified"
@@ -158,12 +158,11 @@ max = 0
 figure = "cells_removed"
 max = 2
 
-# the budget: a tie cell for each of the two register file synchronizer
-# stages that lose their reset, and up to five repeater or hold cells from
-# repair
+# the budget: a tie cell for the BUSY synchronizer's second stage, which
+# loses its reset, and up to five repeater or hold cells from repair
 [[goal]]
 figure = "cells_added"
-max = 7
+max = 6
 
 # power at the workload's activity, at the power check's corner
 [[goal]]

@@ -233,8 +233,8 @@ reconnect $start_ack D $ack_net
 note "start acknowledge: [$start_ack getName]/D from [$ack_net getName] in place of [$old_d getName]"
 
 # register file synchronizers
-# the BUSY and core-up synchronizers share the AND of the two port resets
-# with their first stages; their second stages lose the reset, tied high
+# the BUSY and core-up synchronizers share the AND of the two port resets;
+# the BUSY second stage loses the reset, tied high, and core-up keeps it
 set core_reset ""
 foreach name {u_regs.u_sync_busy u_regs.u_sync_core_reset} {
     foreach stage {sync_q1 sync_q2} {
@@ -263,20 +263,16 @@ if {[lsort $ports] ne {rst_core_n rst_link_n}} {
     error "[$port_and getName] takes [join $ports {, }], not rst_core_n and rst_link_n"
 }
 note "register file: [$core_reset getName] is the AND of rst_core_n and rst_link_n from [$port_and getName]"
-set tie 0
-foreach name {u_regs.u_sync_busy u_regs.u_sync_core_reset} {
-    set flop [register_inst $name.sync_q2]
-    set tie_net [new_net u_regs.eco_sync_high$tie]
-    add_cell sg13g2_tiehi u_regs.eco_sync_tie$tie [inst_center $flop] [list L_HI $tie_net]
-    reconnect $flop RESET_B $tie_net
-    note "  $name.sync_q2 reset tied high by u_regs.eco_sync_tie$tie"
-    incr tie
-}
+set flop [register_inst u_regs.u_sync_busy.sync_q2]
+set tie_net [new_net u_regs.eco_busy_high]
+add_cell sg13g2_tiehi u_regs.eco_busy_tie [inst_center $flop] [list L_HI $tie_net]
+reconnect $flop RESET_B $tie_net
+note "  u_regs.u_sync_busy.sync_q2 reset tied high by u_regs.eco_busy_tie"
 
-# stream error request
-# the request synchronizer's second stage and the acknowledge move from the
-# AND of the config reset and the port resets to the config reset alone,
-# taken from the AND's config reset input
+# stream error acknowledge
+# the acknowledge moves from the AND of the config reset and the port resets
+# to the config reset alone, taken from the nearest copy of the AND's config
+# reset input; the request synchronizer keeps the AND
 set request_first [register_inst u_regs.u_sync_err_req.sync_q1]
 set request_second [register_inst u_regs.u_sync_err_req.sync_q2]
 set acknowledge [register_inst u_regs.err_ack]
@@ -315,7 +311,7 @@ set best -1
 lassign [inst_center $acknowledge] ack_x ack_y
 foreach copy [polar_copies $cfg_root] {
     lassign $copy candidate parity
-    if {$parity != $cfg_parity || [sink_count $candidate] + 2 > $fanout_limit} {
+    if {$parity != $cfg_parity || [sink_count $candidate] + 1 > $fanout_limit} {
         continue
     }
     lassign [inst_center [net_driver $candidate]] x y
@@ -326,12 +322,10 @@ foreach copy [polar_copies $cfg_root] {
     }
 }
 if {$cfg_net eq ""} {
-    error "no copy of the config reset [$cfg_input getName] has room for two loads"
+    error "no copy of the config reset [$cfg_input getName] has room for a load"
 }
-foreach flop [list $request_second $acknowledge] {
-    reconnect $flop RESET_B $cfg_net
-}
-note "stream error: [$request_second getName] and [$acknowledge getName] on [$cfg_net getName] (config reset); [$request_first getName] stays on [$request_reset getName]"
+reconnect $acknowledge RESET_B $cfg_net
+note "stream error: [$acknowledge getName] on [$cfg_net getName] (config reset); [$request_first getName] and [$request_second getName] stay on [$request_reset getName]"
 
 # cells left without loads
 # the idle-state logic of the old acknowledge, back to the first cell that

@@ -25,7 +25,7 @@
  
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
-@@ -66,20 +66,22 @@
+@@ -66,20 +66,21 @@
      .q     (start_ack_sync)
    );
  
@@ -38,10 +38,9 @@
 -    .rst_n (core_reset_n),
 -    .d     (busy),
 -    .q     (busy_sync)
-+  // A core or link reset empties only the first stage of the BUSY and
-+  // core-up synchronizers, so their outputs fall together at a clk edge and
-+  // every reader sees the reset at that edge. Their second stages have no
-+  // reset, since a config reset must leave BUSY and core-up as they are.
++  // A core or link reset empties only the first stage of the BUSY
++  // synchronizer, so BUSY falls for every reader at a clk edge. Its second
++  // stage has no reset, since a config reset must leave BUSY as it is.
 +  sync_2ff_clear u_sync_busy (
 +    .clk     (clk),
 +    .rst_n   (1'b1),
@@ -58,32 +57,23 @@
    assign link_reset_n = ~link_in_reset;
  
    sync_2ff u_sync_link_reset (
-@@ -89,16 +91,16 @@
+@@ -89,9 +90,12 @@
      .q     (link_ready_sync)
    );
  
 -  // A core or link reset clears this synchronizer asynchronously, so that a
 -  // start request is withdrawn at once and raised again only after both
 -  // resets have ended.
-+  // core-up withdraws a start request during a core or link reset, and lets
-+  // it be raised again only after both resets have ended
++  // A core or link reset clears this synchronizer asynchronously, so that no
++  // START is acknowledged at an edge after the reset has begun. Its readers
++  // are cfg_ack and start_req, and either may see the fall one edge before
++  // the other: the write is then acknowledged as taken before the reset or
++  // waits, and the request is withdrawn or raised for one edge, in which the
++  // core is in reset, and withdrawn at the next.
    assign core_reset_n = ~core_in_reset;
  
--  sync_2ff u_sync_core_reset (
--    .clk   (clk),
--    .rst_n (core_reset_n),
--    .d     (1'b1),
--    .q     (core_up)
-+  sync_2ff_clear u_sync_core_reset (
-+    .clk     (clk),
-+    .rst_n   (1'b1),
-+    .clear_n (core_reset_n),
-+    .d       (1'b1),
-+    .q       (core_up)
-   );
- 
-   // access decode
-@@ -279,25 +281,24 @@
+   sync_2ff u_sync_core_reset (
+@@ -279,10 +283,12 @@
    end
  
    // stream error handshake
@@ -91,28 +81,17 @@
 -  // with the request itself, so that no handshake restarts against a stale
 -  // acknowledge. The flag is set from the second stage and err_ack one edge
 -  // later, so that no logic reads the first stage.
--  logic request_reset_n;
-+  // A core or link reset empties only the first stage of the request
-+  // synchronizer, so the request and the acknowledge keep their order at
-+  // clk edges and the flag is never set again for a handshake in flight.
-+  // The flag is set from the second stage and err_ack one edge later, so
-+  // that no logic reads the first stage.
++  // A core or link reset clears the request synchronizer with the request
++  // itself, but not err_ack, which follows the second stage one edge later.
++  // The flag is set while the second stage is high and err_ack low, so a
++  // reset can end a handshake but never set the flag again for one whose
++  // flag was already set, whichever of the flag and err_ack sees the second
++  // stage fall first. No logic reads the first stage.
+   logic request_reset_n;
    logic err_req_sync;
    logic stream_error;
- 
--  assign request_reset_n = rst_n & core_reset_n;
--
--  sync_2ff u_sync_err_req (
--    .clk   (clk),
--    .rst_n (request_reset_n),
--    .d     (err_req),
--    .q     (err_req_sync)
-+  sync_2ff_clear u_sync_err_req (
-+    .clk     (clk),
-+    .rst_n   (rst_n),
-+    .clear_n (core_reset_n),
-+    .d       (err_req),
-+    .q       (err_req_sync)
+@@ -296,8 +302,8 @@
+     .q     (err_req_sync)
    );
  
 -  always_ff @(posedge clk or negedge request_reset_n) begin
