@@ -166,3 +166,10 @@ rcx-trace-compare: $(RCX_SOURCES) $(CFR_SOURCES) $(ROD_MODELS)
 
 # the START and stream error reset tests, each also run on release 1.4, which must fail them
 -include $(RCX_DIR)/reset_test.mk
+
+# pictures of the ECO for the run record: the die, the start acknowledge and
+# the register file resets
+.PHONY: rcx-picture
+rcx-picture:
+	SRAM_MASTER=$(GRADE_SRAM) $(PYTHON_EXE) $(RCX_DIR)/picture.py $(CFR_LAYOUT_DEF) $(RCX_LAYOUT_DEF) \
+	    --out $(RCX_BUILD)/pictures --width 1000
