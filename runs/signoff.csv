@@ -84,3 +84,20 @@ vdcm_edec_eco1,setup_slack_ns,1.19231
 vdcm_edec_eco1,synth_cells,31658
 vdcm_edec_eco1,timed_endpoints,21437
 vdcm_edec_eco1,wire_length_um,2.5388e+06
+vdcm_edec_150_eco3,bench_cycles_per_block,4
+vdcm_edec_150_eco3,bench_dense_cycles_per_block,4
+vdcm_edec_150_eco3,bench_link_words_per_block,3.235
+vdcm_edec_150_eco3,bench_picture_cycles_per_block,4.234
+vdcm_edec_150_eco3,cell_area_um2,621470
+vdcm_edec_150_eco3,core_area_um2,3.36413e+06
+vdcm_edec_150_eco3,die_area_um2,3.44579e+06
+vdcm_edec_150_eco3,excepted_endpoints,516
+vdcm_edec_150_eco3,exceptions,27
+vdcm_edec_150_eco3,hold_slack_ns,0.133587
+vdcm_edec_150_eco3,max_delays_ns,54.999
+vdcm_edec_150_eco3,period_ns,6.666
+vdcm_edec_150_eco3,power_mw,45.6495
+vdcm_edec_150_eco3,setup_slack_ns,0.418888
+vdcm_edec_150_eco3,synth_cells,31036
+vdcm_edec_150_eco3,timed_endpoints,21340
+vdcm_edec_150_eco3,wire_length_um,2.60423e+06
