@@ -194,7 +194,7 @@ were already handled by the specification and are covered by new tests.
        whole-picture rate of at most 4.4 cycles per block for slices of at
        least 320 blocks and streams of up to 10 bits per pixel. The rate is
        met for streams spread over the substreams and missed above fill
-       target 33 (37 at 115 MHz) by the measured streams whose bits sit
+       target 33 (36 at 115 MHz) by the measured streams whose bits sit
        mostly in one substream, an open miss (specification, Picture rate).
      - testbench run picture_rate: two pictures of four 320-block slices at
        fill target 64 and 9.76 bits per pixel measure 4.234 cycles per block;
@@ -504,3 +504,58 @@ for back-to-back takes and held words, and showed three faults.
      - make rod-scan-shift on the ECO netlist: 8 chains traced (4,428 flops),
        a lone one shifted through each, 627 flops on chains 0, 3, 4 and 5,
        626 on chains 1 and 2, 533 and 135 on the link and config chains
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of release 1.4 at resets, each shown by a
+concrete case run on release 1.4's RTL. The fix changes how the core and link
+resets reach the register file and how the sequencer answers a start
+request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RC-1
+     - A START write to an idle core with clk_core at 25.759 ns and clk_cfg
+       at 40 ns. The request passes the first stage of the core's
+       synchronizer, rst_cfg_n is low for 3.8 ns between the second stage's
+       rise and the take, and a clk_cfg edge falls between the end of the
+       reset and the take. The core takes the command and decodes, the
+       register file raises the request again before BUSY has reached it,
+       and the sequencer, which answers only in IDLE, never acknowledges it.
+       cfg_ack stays low until a core or link reset, and every later
+       register access waits behind the write.
+     - high
+     - the sequencer's start acknowledge follows the start request in every
+       state, so a request that meets a decoding core is acknowledged with no
+       effect; the core still takes a START only in IDLE.
+     - make rcx-start-test: a START write to an idle core at clk_core
+       25.759 ns with a config reset pulse of a few ns between the second
+       and third clk_core edges after the request. Release 1.4 fails it
+       (make rcx-start-before) at all 10 points, release 1.5 passes them
+       (release 1.5 ECO run record)
+   * - RC-2
+     - At the grade's clocks, on a copy of the top level in which the core
+       reset's clear reaches the register file's request synchronizer 3 ns
+       after err_ack. STREAM_ERROR is set at clk_cfg edge A, a STATUS write
+       of 0x20 sampled at A+1 clears it while the synchronized request is
+       still 1, and rst_core_n is asserted 1 ns before A+2. At A+2 err_ack
+       is already 0, so the flag is set again, and a STATUS read after the
+       reset returns 0x00000020 instead of 0.
+     - medium
+     - err_ack takes the config reset alone and follows the synchronized
+       request one clk_cfg edge later, so a core or link reset, which clears
+       the request synchronizer, can no longer clear err_ack first. The same
+       resets empty only the first stage of the BUSY synchronizer, so BUSY
+       falls for every reader at one clk_cfg edge.
+     - make rcx-error-test: the case on a copy of the top level whose
+       request synchronizer clear comes 3 ns late. Release 1.4 fails it
+       (make rcx-error-before), release 1.5 passes it
+       (release 1.5 ECO run record)

@@ -314,10 +314,14 @@ Clocks and resets
 
 clk_core, clk_link and clk_cfg are asynchronous to each other and each has its
 own active-low reset, asserted asynchronously and released inside the block.
-The top level can release the resets in any order. A reset of the link or core
+The top level can release the resets in any order. From the assertion of
+rst_cfg_n until the third clk_cfg edge after its release, clk_core must run,
+and not slower than clk_cfg (interface, Ports). A reset of the link or core
 domain alone stops decoding. On releases 1.0 to 1.3, assert rst_cfg_n only
 while BUSY reads 0 and no START write is waiting, or together with
-rst_core_n (interface, Release 1.4). Software then restarts the receiver at a picture
+rst_core_n (interface, Release 1.4). On release 1.4, keep clk_core at or
+above about 75 MHz, or assert rst_cfg_n only while no START write is waiting
+(interface, Release 1.5). Software then restarts the receiver at a picture
 start and writes the start command after it. link_ready stays low from the
 reset until the core has taken that command, so no word that the receiver
 sent before its restart is taken.
@@ -474,3 +478,30 @@ takes release 1.3's place in the chip with these changes.
      - the read-back with the kit's own Liberty gives +0.225 ns of setup at
        the func slow corner, as for release 1.3
 
+Release 1.5, reset crossings mended
+===================================
+
+``make rcx-views`` writes every view of release 1.5 into
+build/eco/reset_crossing/views from the ECO's layout, with the same files and
+uses as above. Its sign-off configuration is signoff/vdcm_edec_150_eco3.toml.
+Release 1.5 takes release 1.4's place in the chip with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - ports, pins, pin order, outline, keep-out
+     - release 1.4's
+   * - clocks, port budgets, register map, REVISION
+     - release 1.4's; REVISION reads 0x00000101
+   * - hand-off constraints
+     - release 1.4's
+   * - behaviour in functional mode
+     - release 1.4's except around a reset: a START write held over a
+       config reset is acknowledged, also with a slow clk_core, STREAM_ERROR
+       cleared during a handshake stays clear across a core or link reset,
+       and a core or link reset clears BUSY at a clk_cfg edge (interface,
+       Release 1.5)
+   * - scan chains
+     - release 1.4's lengths and order

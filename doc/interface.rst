@@ -153,8 +153,10 @@ Ports
 
 In functional use scan_en and scan_mode are held at 0. Each clock may run
 slower than its rated frequency; timing is closed at the rated ones. A clock
-may also stop between edges for any time. Nothing is lost, and what waits on
-that clock, such as a picture start on clk_cfg, waits with it.
+may also stop between edges for any time. From the assertion of rst_cfg_n
+until the third clk_cfg edge after its release, clk_core must run, and not
+slower than clk_cfg. Within that limit nothing is lost, and what waits on a
+stopped clock, such as a picture start on clk_cfg, waits with it.
 
 Link input
 ==========
@@ -283,11 +285,16 @@ bit 5 reads 0, so firmware tells the releases apart by reading REVISION.
        1 to clear
 
 BUSY is the core's state through a two-stage synchronizer, so it can trail the
-core by up to three clk_cfg cycles. A core or link reset clears it at once,
-and a config reset does not. LINK_RESET is set while rst_link_n is asserted
-and stays set until software writes 1 to it; a write of 1 while the link is
-still in reset leaves it set. LINK_RESET is set at the first clk_cfg edge after rst_link_n falls, and a write of 1 sampled
-before the third clk_cfg edge after rst_link_n rises leaves it set. At
+core by up to three clk_cfg cycles. A core or link reset clears it at the
+first clk_cfg edge after the reset begins, or at the second when the reset
+begins within a setup time of the first, and a config reset does not clear
+it. A STATUS read returns the value registered before the edge that samples
+it. LINK_RESET is set while rst_link_n is asserted and stays set until
+software writes 1 to it; a write of 1 while the link is still in reset leaves
+it set. LINK_RESET is set at the first clk_cfg edge after rst_link_n falls, or
+at the second when the fall comes within a setup time of the first, and a
+write of 1 sampled before the third clk_cfg edge after rst_link_n rises leaves
+it set. At
 power-up LINK_RESET therefore reads 1 only when rst_link_n is released after
 the first clk_cfg edge that follows the release of rst_cfg_n, and software
 clears it before its first start command.
@@ -326,8 +333,17 @@ the core has taken the command, so an acknowledged START has always been
 taken. While the core or link domain is in reset the write waits, and it is
 taken after both resets have ended. A reset of either domain while the write
 waits withdraws its request, even one that the core has just taken, and the
-write then waits for the end of that reset. A START write while the core is already decoding (BUSY) is
-acknowledged at once and has no effect, and so is a write of 0.
+write then waits for the end of that reset. A START write while the core is
+already decoding (BUSY) is acknowledged at once and has no effect, and so is
+a write of 0.
+
+A config reset withdraws the request as well, and a START write whose cfg_req
+stays high is carried out as a new request once the reset has ended. When the
+request had passed the first stage of the core's synchronizer as the reset
+began, the core takes the command at its next clk_core edge. The write is
+then acknowledged as a START to a decoding core, at the first clk_cfg edge
+that samples it if BUSY has reached the register file by then, and otherwise
+after a start request round trip, which the decoding core answers.
 
 After a reset of the core or link domain, software restarts the receiver at a
 picture start and then writes START. link_ready stays low until the core has
@@ -388,6 +404,13 @@ This gives the following acknowledge times at the rated clocks.
      - the third clk_cfg edge after it
      - 2 cycles
      - 3 cycles
+   * - held over a config reset, its request past the first stage of the
+       core's synchronizer
+     - rst_cfg_n rising
+     - the third clk_cfg edge after it if BUSY has reached the register file
+       by then, and otherwise the sixth
+     - 2 cycles
+     - 6 cycles
 
 The phase of the reset end against clk_cfg gives the range of the second row.
 A reset end within a flop's recovery time of a clk_cfg edge can be taken one
@@ -482,9 +505,10 @@ an earlier header rose: the rest of that handshake takes at most 8 Tcore +
 8 Tcfg, and the new request then sets the flag within 4 Tcfg. The formulas hold
 for every pair of clock periods, so at a 1 MHz clk_core and the rated clk_cfg a
 lone header sets the flag within 1.16 us and a waiting one within 8.48 us. In
-every case the flag is set only once for each handshake, so a write of 1 that
-clears it while a handshake is in flight does not bring it back unless a
-further reserved header is parsed.
+every case, a core or link reset included, the flag is set only once for each
+handshake, so a write of 1 that clears it while a handshake is in flight does
+not bring it back unless a further reserved header is parsed. Releases 1.1 to
+1.4 can set it again at a core or link reset (Release 1.5).
 
 Clear and resets
 ----------------
@@ -518,10 +542,16 @@ header parsed before or during the reset sets the flag after it. A header
 whose flag was set less than 2 Tcore before rst_cfg_n falls can still hold
 its request then, and sets the flag once more after the reset. Releases 1.1
 to 1.3 clear both stages of that synchronizer, and there the bound is
-4 Tcore. A core or link reset clears both
-sides of the request path together, so that no handshake restarts against a
-stale acknowledge. A header whose set edge falls within a flop's recovery time
-of the start of a core or link reset may set the flag or be lost. STATUS
+4 Tcore. A core or link reset clears the request, the pending flop and both
+synchronizers, but not the register file's acknowledge, which follows the
+synchronized request one clk_cfg edge later. STREAM_ERROR is set only while
+the synchronized request is high and the acknowledge low, so such a reset
+never sets it again for a handshake whose flag was already set. The core
+raises a request only while its synchronized acknowledge is low, and after
+its reset that synchronizer shows the acknowledge within two clk_core edges,
+in which the idle core parses no header, so no handshake restarts against a
+stale acknowledge. A header whose set edge falls within a flop's recovery
+time of the start of a core or link reset may set the flag or be lost. STATUS
 accesses in the first cycles after a reset follow the register port's rules:
 after a config reset the third clk_cfg edge after rst_cfg_n rises is the first
 that samples cfg_req, and after a core or link reset accesses continue
@@ -569,7 +599,12 @@ Requests that meet
        restart
    * - START or COMMIT write that is waiting, and a config reset
      - the write has no effect and no cfg_ack is given during the reset;
-       with cfg_req still high it is carried out once the reset has ended
+       with cfg_req still high it is carried out once the reset has ended.
+       From release 1.4 a START whose request had passed the first stage of
+       the core's synchronizer is taken, and its write is acknowledged after
+       the reset as a START to a decoding core, at the time given under Start
+       command; release 1.4 can instead leave the write waiting
+       (Release 1.5)
    * - link words sent before the receiver's restart, after a core or link
        reset
      - not taken, since link_ready is low until the core has taken the next
@@ -661,7 +696,8 @@ that release 1.4 does not have.
      - the core can hang with BUSY at 1 until a core reset, and every later
        START is acknowledged with no effect
      - the START is taken, or its write waits and is carried out after the
-       reset
+       reset; with a slow clk_core the write of a taken START can wait until
+       a core or link reset (Release 1.5)
    * - while a stream error request waits for its acknowledge
      - the event can be lost
      - the event is delivered, or delivered once more, after the reset
@@ -670,3 +706,50 @@ These faults depend on the order in which the edges of one config reset reach
 the flops of the layout, so they cannot be shown at the ports of every part.
 On releases 1.0 to 1.3 firmware avoids them by asserting rst_cfg_n only
 while BUSY reads 0 and no START write is waiting, or together with rst_core_n.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with two faults at resets mended. Its ports, pins,
+registers, REVISION value (0x00000101), rated clocks and scan chains are
+release 1.4's. The values at the ports differ from release 1.4's only around a
+reset, in these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.4 and earlier
+     - Release 1.5
+   * - config reset while a START write waits, its request past the first
+       stage of the core's synchronizer
+     - release 1.4 takes the START. With clk_core slower than about 75 MHz,
+       or stopped before the take, and a clk_cfg edge between the end of the
+       reset and the take, the write waits until a core or link reset, and
+       every later register access waits behind it. Releases 1.0 to 1.3 do
+       not take the request and take the command anew after the reset
+     - the START is taken, and its write is acknowledged as a START to a
+       decoding core at the time given under Start command
+   * - STREAM_ERROR cleared while a handshake is in flight, and a core or
+       link reset
+     - in releases 1.1 to 1.4 the flag can be set again, depending on the
+       order in which the reset reaches the flops of the layout
+     - the flag stays clear
+   * - BUSY at a core or link reset
+     - cleared as the reset begins
+     - cleared at the first clk_cfg edge after the reset begins, or the
+       second
+
+The START fault can be shown at the ports. It needs the take more than one
+clk_cfg period after the edge that raised the request, which three clk_core
+periods reach only below about 75 MHz. The vdcm_edec specification (Release
+1.5) gives a case at clk_core 25.759 ns with a config reset of 3.8 ns. The
+stream error fault depends on the order in which the edges of one reset reach
+the flops of the layout, so it cannot be shown at the ports of every part.
+
+Firmware avoids both faults on earlier releases. On release 1.4 it keeps
+clk_core at or above about 75 MHz, or asserts rst_cfg_n only while no START
+write waits. On releases 1.1 to 1.4 it clears STREAM_ERROR only when no core
+or link reset can begin within two clk_cfg cycles after the clear at the
+rated clocks (4 Tcore + 2 Tcfg with a slower clk_core), or reads the flag
+again after such a reset, where a 1 can be the cleared event set once more.

@@ -2,6 +2,146 @@
 vdcm_edec releases
 =========================
 
+Release 1.5, reset crossings mended
+===================================
+
+Release 1.5 of vdcm_edec is release 1.4 with two faults at resets mended: an
+ECO on the routed release 1.4 database. In release 1.4 a config reset that
+begins after a START write's request has passed the first stage of the
+core's synchronizer can leave the write unacknowledged until a core or link
+reset when clk_core runs below about 75 MHz. In releases 1.1 to 1.4 a core
+or link reset can set STREAM_ERROR again after software has cleared it,
+depending on the order in which the reset reaches the flops of the layout.
+Release 1.5's ports, pins, clocks, register map, REVISION value (0x00000101)
+and scan chains are release 1.4's. Its sign-off level is vdcm_edec_150_eco3,
+whose configuration includes the grade's locked limits.
+
+The sign-off command's whole run with the record on release 1.5's ECO layout
+of commit 0f6824f gave SIGNOFF PASS with 30 checks in the func and shift
+modes at the slow, typical and fast corners (runs/signoff-150-eco3-2026-12-22),
+and the project's own checks on that layout passed, the three
+manufacturability checks at 0 (runs/rcx-eco-2026-12-22).
+
+What changed from release 1.4
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - start acknowledge
+     - the sequencer's start acknowledge follows the start request one
+       clk_core edge later in every state, so a start request that meets a
+       decoding core is acknowledged with no effect; the core still takes a
+       START only in IDLE
+   * - register file synchronizers
+     - the BUSY synchronizer is sync_2ff_clear: a core or link reset empties
+       its first stage, and its second stage has no reset. err_ack takes the
+       config reset alone, so it follows the stream error request
+       synchronizer one clk_cfg edge later at a core or link reset too
+   * - constraints
+     - release 1.4's
+   * - layout
+     - an ECO on the routed release 1.4 layout: a tie cell added at the
+       BUSY second stage's reset pin, the two gates of the old acknowledge
+       logic removed, no cell moved, 7 nets routed
+   * - sources
+     - eco/reset_crossing/: the RTL and design file patches applied by make
+       to a copy of release 1.4's sources, and the ECO's make rules
+   * - sign-off
+     - signoff/vdcm_edec_150_eco3.toml
+
+Release 1.5 figures
+-------------------
+
+From the whole sign-off run with the record on the ECO layout of commit
+0f6824f (runs/signoff-150-eco3-2026-12-22), unless the Source column names
+the project's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - START write held over a config reset of 3.8 ns at clk_core 25.760 ns,
+       10 points
+     - 10 of 10 pass, cfg_ack 240.3 to 249.4 ns after the reset (release 1.4:
+       no cfg_ack at any point)
+     - make rcx-start-test, make rcx-start-before
+   * - STREAM_ERROR cleared during a handshake, core reset 1 ns before the
+       next clk_cfg edge, request clear 3 ns late
+     - reads 0 after the reset (release 1.4: reads 1)
+     - make rcx-error-test, make rcx-error-before
+   * - config reset sweep of release 1.4
+     - 80 of 80 points pass
+     - make rcx-config-reset-test
+   * - port traces against release 1.4, twelve runs
+     - equal at every clock edge
+     - make rcx-trace-compare
+   * - setup slack, func, slow / typical / fast
+     - +0.419 / +1.211 / +1.661 ns
+     - sign-off run
+   * - hold slack, func, slow / typical / fast
+     - +0.407 / +0.272 / +0.134 ns
+     - sign-off run
+   * - setup slack, shift, slow
+     - +17.73 ns
+     - sign-off run
+   * - power at the grade's clocks, workload run, typical corner
+     - 45.65 mW, of which the SRAMs 2.22 mW
+     - sign-off run
+   * - static IR drop
+     - 0.45% VDD, 0.54% VSS
+     - sign-off run
+   * - skew, clk_core / clk_link / clk_cfg; insertion, clk_core
+     - 0.314 / 0.061 / 0.021 ns; 0.961 to 1.276 ns
+     - checks/clock_skew.tcl
+   * - cells added, moved, removed
+     - 1 of a budget of 6; 0; 2 of 2
+     - sign-off run, goals
+   * - throughput, workload / dense / whole picture
+     - 4.000 / 4.000 / 4.234 cycles per block
+     - sign-off run, bench
+   * - mutants caught, coverage
+     - 29 of 30, 19 of 20; 99.3% of lines, 98.2% of branches
+     - sign-off run
+   * - manufacturability checks
+     - 0 trunk wires below Metal4, 0 padding violations, 0 shapes on reserved
+       Metal5 tracks
+     - checks/
+   * - ECO netlist against the patched RTL
+     - EQUIVALENT
+     - make rcx-eqcheck
+   * - read-back of the views, func slow setup
+     - +0.225 ns with the kit's Liberty, as for release 1.4 (open)
+     - make rcx-views
+
+Release 1.5 weaknesses
+----------------------
+
+- A core or link reset still clears three register file levels at once, at
+  an instant unrelated to clk_cfg: core-up, the synchronized stream error
+  request and, for the link reset, the LINK_RESET level. Each has at most two
+  readers, and the specification (Release 1.5) shows for each order of them
+  that an outcome of the interface follows. These clears were judged by
+  reading the RTL. The two reset tests order only the stream error clear.
+- The BUSY synchronizer's second stage can sample a first stage that the
+  reset empties at that instant, once for each reset, as it samples a
+  possibly metastable first stage in normal operation.
+- A config reset needs clk_core running, and not slower than clk_cfg, from
+  the assertion of rst_cfg_n until the third clk_cfg edge after its release.
+  A clk_core that stops or runs slower there can make the core copy a set
+  committed after the reset, or one mixed from two commits, at a picture
+  start. Release 1.4 has the same limit (interface, Ports).
+- make rcx-start-test runs the START case at one clk_core period
+  (25.759 ns), and make rcx-error-test delays the request synchronizer's
+  clear by a fixed 3 ns on a copy of the top level, standing in for the
+  layout's delays.
+- Release 1.4's other weaknesses stand, the whole-picture rate miss
+  included.
+
 Release 1.4, config reset kept from running core logic
 ======================================================
 
@@ -128,13 +268,17 @@ Release 1.4 weaknesses
   before it, so it tells the reset values from a committed set but not one
   committed set from another; it covers the first picture's copy and the
   first START, not later copies or the stream error acknowledge.
-- The core and link resets still clear the register file's BUSY, core-up
-  and stream error request synchronizers and err_ack asynchronously while
-  clk_cfg logic runs, the same kind of path in the other direction. An
-  order in which err_ack clears before the request synchronizer's second
-  stage can set STREAM_ERROR once more for a handshake in flight, after
-  software has cleared it; this was found by reading the RTL, and no test
-  orders those edges.
+- Fault, mended in release 1.5: the core and link resets clear the register
+  file's BUSY, core-up and stream error request synchronizers and err_ack
+  asynchronously while clk_cfg logic runs, the same kind of path in the
+  other direction. An order in which err_ack clears before the request
+  synchronizer's second stage sets STREAM_ERROR once more for a handshake in
+  flight, after software has cleared it (interface, Release 1.5).
+- Fault, mended in release 1.5: a config reset that begins after a START
+  write's request has passed the first stage of the core's synchronizer lets
+  the core take the command, and with clk_core below about 75 MHz the write
+  can then wait until a core or link reset, with every later register access
+  behind it (interface, Release 1.5).
 - The whole-picture rate miss and release 1.3's weaknesses stand.
 
 Release 1.3, port B reads on demand
@@ -269,6 +413,10 @@ Release 1.3 weaknesses
   decode with the register reset values or hang until a core reset, and one
   while a stream error request waits can lose the event (interface, Release
   1.4).
+- Fault, mended in release 1.5: a core or link reset clears the register
+  file's stream error request synchronizer and err_ack by paths that nothing
+  orders, so a reset that begins while a handshake is in flight can set
+  STREAM_ERROR again after software has cleared it (interface, Release 1.5).
 
 Release 1.2, the 150 MHz grade
 ==============================
@@ -400,6 +548,10 @@ Release 1.2 weaknesses
   decode with the register reset values or hang until a core reset, and one
   while a stream error request waits can lose the event (interface, Release
   1.4).
+- Fault, mended in release 1.5: a core or link reset clears the register
+  file's stream error request synchronizer and err_ack by paths that nothing
+  orders, so a reset that begins while a handshake is in flight can set
+  STREAM_ERROR again after software has cleared it (interface, Release 1.5).
 
 Testbench after release 1.1
 ===========================
@@ -568,6 +720,10 @@ Release 1.1 weaknesses
   decode with the register reset values or hang until a core reset, and one
   while a stream error request waits can lose the event (interface, Release
   1.4).
+* Fault, mended in release 1.5: a core or link reset clears the register
+  file's stream error request synchronizer and err_ack by paths that nothing
+  orders, so a reset that begins while a handshake is in flight can set
+  STREAM_ERROR again after software has cleared it (interface, Release 1.5).
 * Release 1.0's weaknesses below hold for release 1.1 too.
 
 Release 1.0
@@ -722,6 +878,6 @@ Known weaknesses
 * The whole-picture rate of 4.4 cycles per block is missed at high fill
   targets by streams whose bits sit mostly in one substream. The stream of
   the testbench run picture_rate_heavy gives 4.648 at fill target 64 at
-  115 MHz and meets the rate up to fill target 37; at the grade's clocks
+  115 MHz and meets the rate up to fill target 36; at the grade's clocks
   (releases 1.2 to 1.4) it gives 4.695 and meets it up to 33 (specification,
   Picture rate). The miss is open in every release.

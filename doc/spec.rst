@@ -356,11 +356,11 @@ without the flat flag, with link_valid and out_ready held high.
    * - component 1 at k 6 or 7, components 2 and 3 skipped (testbench run
        picture_rate_heavy)
      - 9.31
-     - 37, 4.648
+     - 36, 4.648
      - 33, 4.695
    * - component 1 at k 4 or 5, components 2 and 3 at k 1
      - 9.82
-     - 50, 4.499
+     - 49, 4.499
      - 44, 4.545
    * - component 1 at k 4 or 5, components 2 and 3 skipped
      - 6.81
@@ -368,7 +368,7 @@ without the flat flag, with link_valid and out_ready held high.
      - not measured, 4.539
 
 Every stream measured meets 4.4 at fill targets up to 33 at the grade's
-clocks and up to 37 at those of releases 1.0 and 1.1, and the worst figure
+clocks and up to 36 at those of releases 1.0 and 1.1, and the worst figure
 measured above them is 4.695 and 4.648 cycles per block at fill target 64.
 These are measurements of the streams above, not a bound for every stream.
 A faster link alone does not restore the target: the stream at k 6 or 7
@@ -445,9 +445,9 @@ Clocks and resets
 The three clocks are asynchronous to each other, and each may run slower than
 its rated frequency. Each domain has its own
 active-low reset, asserted asynchronously and released through a two-stage
-synchronizer in its domain. A core or link reset also holds both sides of
-every crossing that touches it, and no port accepts a transfer while the logic
-behind it is in reset.
+synchronizer in its domain. A core or link reset also holds both sides of the
+link FIFO and the core's side of every handshake with the register file, and
+no port accepts a transfer while the logic behind it is in reset.
 
 A config reset clears the register file, and the core sees it as the fall of
 the start request, the picture acknowledge and the stream error acknowledge.
@@ -460,13 +460,35 @@ copying it when a config reset begins; the reset clears COMMITTED, so the set
 is not taken again before a commit has written it. No level or datum that the
 running core samples therefore changes at an instant unrelated to clk_core,
 whatever order the edges of one reset reach the flops in. The BUSY level of
-the core is kept over a config reset too: its synchronizer in the config
-domain is cleared by the core and link resets only, so that after a config
-reset the register file still sees a decoding core as busy. The core's stream
-error request is not cleared by a config reset, so an event raised before it
-is delivered after it. Releases 1.0 to 1.3 clear both stages of the
-core-side synchronizers and the committed set with the config reset, which
-is a fault of theirs (Release 1.4). Each reset alone has this effect:
+the core is kept over a config reset too, since its synchronizer in the config
+domain takes no config reset, so that after a config reset the register file
+still sees a decoding core as busy. The core's stream error request is not
+cleared by a config reset, so an event raised before it is delivered after
+it. Releases 1.0 to 1.3 clear both stages of the core-side synchronizers and
+the committed set with the config reset, which is a fault of theirs (Release
+1.4).
+
+A core or link reset reaches the register file through three synchronizers.
+It empties the first stage of the BUSY synchronizer, whose second stage takes
+no reset, so BUSY falls for every reader at one clk_cfg edge, the first after
+the reset begins or the second when it begins within a setup time of the
+first. It clears both stages of the core-up synchronizer (both domains out of
+reset, which a start request needs) at once, so that no START is
+acknowledged after the reset has begun. Its two readers, cfg_ack and the
+start request, may see the fall at different edges, and either order gives
+an outcome of the interface: the write is acknowledged as taken before the
+reset or waits for its end, and the request is withdrawn by the next edge.
+It clears both stages of the stream error request synchronizer with the
+request, which ends a handshake whose flag is not yet set. err_ack takes the
+config reset alone and follows the second stage one edge later, so
+STREAM_ERROR, which is set while the second stage is high and err_ack low, is
+never set again for a handshake whose flag was already set, whichever of the
+two sees the fall first. The link reset clears both stages of its own
+synchronizer in the config domain asynchronously. Its one reader is the
+LINK_RESET flag, which takes the fall at the first clk_cfg edge after it or
+at the second. Releases 1.1 to 1.4 clear err_ack with the core and link
+resets too, so that it can fall before the request's second stage and set
+the flag again (Release 1.5). Each reset alone has this effect:
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +502,7 @@ is a fault of theirs (Release 1.4). Each reset alone has this effect:
        and link_ready low, until the core has taken a start command. A start
        write that is still waiting for its acknowledge has its request
        withdrawn, and raised again after the reset. The status flag
-       LINK_RESET is set. In release 1.1 a stream error event not yet
+       LINK_RESET is set. From release 1.1 a stream error event not yet
        delivered is lost, and STREAM_ERROR keeps its value.
    * - rst_core_n
      - decoder, request queue, SRAM FIFO pointers and output are cleared,
@@ -488,17 +510,20 @@ is a fault of theirs (Release 1.4). Each reset alone has this effect:
        core stays idle, and link_ready low, until the core has taken a start
        command. A start write that is still waiting for its acknowledge has
        its request withdrawn, and raised again after the reset. Registers
-       keep their values. In release 1.1 a stream error event not yet
+       keep their values. From release 1.1 a stream error event not yet
        delivered is lost, and STREAM_ERROR keeps its value.
    * - rst_cfg_n
      - registers return to their reset values, COMMITTED is cleared and no
        cfg_ack is given during the reset. The committed set keeps its
        contents, which are not taken again before a commit. The core finishes
        the picture in progress with its own copy of the parameters and waits
-       for a commit before the next picture. At a picture start it takes the
-       set committed before the reset if the acknowledge had passed the first
-       stage of the core's synchronizer when the reset began, and otherwise
-       waits for a commit. From release 1.1
+       for a commit before the next picture. While clk_core runs as the
+       interface requires around a config reset (Ports), at a picture start
+       it takes the set committed before the reset if the acknowledge had
+       passed the first stage of the core's synchronizer when the reset
+       began, and otherwise waits for a commit. A start request that had
+       passed that stage is taken, and a START write held over the reset is
+       acknowledged after it as a START to a decoding core. From release 1.1
        STREAM_ERROR is cleared, and a stream error event raised before or
        during the reset sets it after the reset.
 
@@ -1126,12 +1151,16 @@ release 1.3's.
 A first stage changes at the reset's own instant, but only the second stage
 reads it, as it reads the first stage's possibly metastable output in normal
 operation. The second stage changes at clk_core edges only, so the sequencer
-and the error request see each level fall at one edge. The committed set
-cannot change under a copy: only a COMMIT writes it, and the register file
-holds a COMMIT back while the set is held for the core. A config reset at a
-picture start lets the core copy the set committed before the reset, when
-the acknowledge had passed the first stage, or wait for the commit after the
-reset, when it had not.
+and the error request see each level fall at one edge. While clk_core runs,
+and not slower than clk_cfg, from the start of a config reset to the third
+clk_cfg edge after its release (interface, Ports), the committed set cannot
+change under a copy: only a COMMIT writes it, and the register file holds a
+COMMIT back while the set is held for the core. A copy that is still pending
+when the reset drops that hold then comes at least one clk_cfg period before
+the first COMMIT that can follow the reset. A config reset at a picture start
+lets the core copy the set committed before the reset, when the acknowledge
+had passed the first stage, or wait for the commit after the reset, when it
+had not.
 
 A stream error request whose acknowledge has passed the first stage of its
 synchronizer when the reset begins is taken as delivered. A header whose flag
@@ -1145,3 +1174,127 @@ config reset reaches everything but the register file 3 ns late, standing in
 for a layout, with rst_cfg_n asserted from 0.1 to 4.0 ns before the copy edge
 of the first picture and before the take of START: every output word must
 equal the model's and the run must end.
+
+Release 1.5, reset crossings mended
+===================================
+
+Release 1.4 has two faults at resets. The first is at a config reset that
+meets a START write. When the reset begins after the start request has
+passed the first stage of the core's synchronizer, the second stage holds it,
+and the sequencer takes the command at its next clk_core edge, while the
+register file has dropped the request. With cfg_req still high the
+register file samples the write again at the third clk_cfg edge after
+rst_cfg_n rises. If BUSY has reached it by then, the write is acknowledged as
+a START to a decoding core. Otherwise it raises a new start request, which
+the sequencer, answering only in IDLE, never acknowledges. cfg_ack then stays
+low until a core or link reset, and every later register access waits behind
+the write. BUSY comes late only when a clk_cfg edge falls between the end of
+the reset and the take. The take comes at most three clk_core periods after
+the clk_cfg edge that raised the request, so this needs three clk_core
+periods longer than one clk_cfg period (clk_core below about 75 MHz), or a
+clk_core stopped before the take. In the case seen, with clk_core at
+25.759 ns, clk_link at 8.333 ns and clk_cfg at 40 ns, the request was raised
+at a clk_cfg edge at 27,091.839 ns. It passed the core's first stage at
+27,094.043 ns and its second at 27,119.802 ns. rst_cfg_n was low from
+27,125.423 to 27,129.201 ns, the next clk_cfg edge came at 27,131.839 ns, and
+the core took the command at 27,145.561 ns and decoded, with cfg_ack never
+rising. Releases 1.0 to 1.3 pass this case, because their config reset clears
+both stages and the core does not take the request.
+
+The second is at a core or link reset. In releases 1.1 to 1.4 such a reset
+clears the register file's stream error request synchronizer and err_ack
+asynchronously, while STREAM_ERROR, which only the config reset clears, keeps
+running and is set on the synchronized request high and err_ack low. Nothing
+orders the two clears. A copy of release 1.4's top level in which the core
+reset's clear reaches the request synchronizer 3 ns after err_ack shows the
+fault at the grade's clocks. STREAM_ERROR is set at clk_cfg edge A, where
+err_ack rises, and the core lowers its request three clk_core edges later. A
+STATUS write of 0x20 sampled at A+1 clears the flag while the synchronized
+request is still 1, and rst_core_n is asserted 1 ns before A+2. At A+2 the
+synchronized request is still 1 and err_ack already 0, so the flag is set
+again, and a STATUS read after the reset returns 0x00000020. With both clears
+at one instant it returns 0. The same resets clear the BUSY synchronizer,
+whose output several flops of the register file read, at an instant unrelated
+to clk_cfg.
+
+Release 1.5 mends both with an ECO on the routed release 1.4 database. Its
+ports, pins, register map, REVISION value (0x00000101), rated clocks and scan
+chains are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.5
+   * - RTL
+     - the sequencer's start acknowledge follows the start request one
+       clk_core edge later in every state, and the core still takes a START
+       only in IDLE; the register file's BUSY synchronizer is
+       sync_2ff_clear, whose first stage a core or link reset empties and
+       whose second stage has no reset; err_ack takes the config reset alone
+   * - constraints
+     - release 1.4's
+   * - layout
+     - an ECO on the routed release 1.4 layout: one tie cell added, the two
+       gates of the old acknowledge logic removed, no cell moved
+   * - sign-off
+     - its own configuration, vdcm_edec_150_eco3
+
+A start request that meets a decoding core is now answered and has no effect,
+since the core takes a START only in IDLE, which sets BUSY. Such a request
+arises only when a config reset made the register file drop a request that
+the core then took, so the write of that START is acknowledged after the
+reset, at the first clk_cfg edge that samples it or after one more request
+round trip. In IDLE the acknowledge rises and falls at the same edges as in
+release 1.4, so the START acknowledge times of the interface stand.
+
+A core or link reset now changes three levels that the register file reads,
+and each change reaches its readers in a way that no order breaks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clear at a core or link reset
+     - Readers and outcome
+   * - BUSY
+     - first stage only
+     - the second stage alone reads the cleared stage, so BUSY falls for
+       cfg_ack, the start request and the STATUS read at one clk_cfg edge,
+       the first after the reset begins or the second
+   * - core-up
+     - both stages, at once
+     - cfg_ack and the start request. If cfg_ack sees the fall first, the
+       write waits for the end of the reset; if it sees it an edge later,
+       the write is acknowledged as taken before the reset. The request is
+       withdrawn at that edge or the next, while the core is in reset, and
+       raised again only after both resets have ended
+   * - synchronized stream error request
+     - both stages, at once, with the request
+     - STREAM_ERROR and err_ack. The flag is set only while the second stage
+       is high and err_ack low, and err_ack, which only the config reset
+       clears, follows the second stage one edge later. A flag already set
+       for the handshake is never set again, whichever of the two sees the
+       fall first, and a handshake whose flag is not yet set ends with the
+       event lost, as the interface gives it
+   * - LINK_RESET level
+     - both stages of the link reset synchronizer, at once
+     - the LINK_RESET flag alone, which is set at the edge at which it sees
+       the fall or at the next
+
+core-up must fall at once because no START may be acknowledged once a core
+or link reset has begun. The register file still raises its start request at
+the first clk_cfg edge that samples the write, but not before the third
+clk_cfg edge after the later of rst_core_n and rst_link_n rises. The core
+raises a stream error request only while its synchronized acknowledge is
+low. After a core reset that synchronizer shows err_ack within two clk_core
+edges, in which the idle core parses no header, so no handshake restarts
+against a stale acknowledge. The port traces of the twelve runs of the
+locked testbench equal release 1.4's at every clock edge.
+
+Two testbench cases check the change. make rcx-start-test writes START to an
+idle core at clk_core 25.759 ns with a config reset pulse of a few ns between
+the second and third clk_core edges after the request, and release 1.4 fails
+it (make rcx-start-before). make rcx-error-test runs the stream error case
+above on a copy of the top level whose request synchronizer clear comes 3 ns
+late, and release 1.4 fails it (make rcx-error-before).

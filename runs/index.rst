@@ -271,3 +271,21 @@ without the eight SRAMs (1,205,201 um2).
      - n/a (incremental route)
      - 0
      - 621,477
+   * - `Release 1.5 ECO: reset crossings of the register file mended <rcx-eco-2026-12-22/record.rst>`__
+     - 0f6824f
+     - ECO stage on the routed release 1.4 database: 1 cell added, 2 removed, none moved; routed, filled, GDS; reset tests, config reset sweep and port trace compare
+     - +0.421 (flow's extraction)
+     - 0
+     - +0.140 (fast, flow's extraction)
+     - n/a
+     - 0 router violations
+     - 621,470
+   * - `Release 1.5: whole sign-off run with the record <signoff-150-eco3-2026-12-22/record.rst>`__
+     - 0f6824f (layout), 30b26e2 (record rows)
+     - GDS, whole sign-off with --record: SIGNOFF PASS, 30 checks; power 45.65 mW
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - 0
+     - 0
+     - 621,470

@@ -13,11 +13,44 @@ grade, runs it at 150 MHz with RM_IHPSG13_2P_256x32_c2_bm_bist macros in the
 same outline and pins; release 1.3 is a power ECO on the routed grade that
 reads each waiting SRAM word once; release 1.4 is an ECO on release 1.3 that
 keeps the config reset from changing levels and data under the running
-core, a fault of every earlier release.
+core, a fault of every earlier release; release 1.5 is an ECO on release 1.4
+that mends two faults at resets: a START write held over a short config
+reset that could wait for ever with a slow clk_core, and a core or link reset
+that could set STREAM_ERROR again after software had cleared it.
 
 ![layout by unit](doc/layout_units.png)
 
-**Status: release 1.4, config reset kept from running core logic: SIGNOFF
+**Status: release 1.5, reset crossings of the register file mended: SIGNOFF
+PASS in the sign-off command's whole run with the record (30 checks) at the
+slow, typical and fast corners in the func and shift modes, and the three
+manufacturability checks (the project's own) at 0.** Release 1.5's layout is
+an ECO on the routed release 1.4 database: one tie cell added, two gates
+removed, none moved ([sign-off run](runs/signoff-150-eco3-2026-12-22/record.rst),
+[ECO run](runs/rcx-eco-2026-12-22/record.rst)). The sign-off command's run with the release bars (the record check and the eleven planted faults) on release 1.5 has not been run yet.
+
+Release 1.4 takes a START whose request has passed the first stage of the
+core's synchronizer when a config reset begins, and its sequencer answered a
+start request only in IDLE. With clk_core below about 75 MHz, or stopped, the
+register file could raise that request again after the reset to a core that
+was already decoding, and the write then waited until a core or link reset.
+In release 1.5 the start acknowledge follows the request in every state, so
+such a request is answered and has no effect. In releases 1.1 to 1.4 a core
+or link reset cleared the register file's stream error request synchronizer
+and err_ack by paths that nothing orders, and a flag that software had
+cleared during a handshake could be set again. In release 1.5 err_ack takes
+the config reset alone and falls one clk_cfg edge after the synchronized
+request, and the BUSY synchronizer's first stage alone takes those resets.
+Two new tests fail on release 1.4 and pass on release 1.5: a START write to
+an idle core at clk_core 25.760 ns with a 3.8 ns config reset placed between
+the core's second synchronizer stage and its take (`make rcx-start-test`, 10
+points), and a copy of the top level whose request synchronizer clear comes
+3 ns late, with a core reset 1 ns before the clk_cfg edge after a clear of
+the flag (`make rcx-error-test`). The port traces of the twelve locked
+testbench runs equal release 1.4's at every clock edge, and REVISION stays
+0x00000101 (specification and interface, Release 1.5;
+[release notes](doc/release_notes.rst)).
+
+**Status of release 1.4, config reset kept from running core logic: SIGNOFF
 PASS in the sign-off command's whole run with the record (30 checks) at the
 slow, typical and fast corners in the func and shift modes, and the three
 manufacturability checks (the project's own) at 0, and SIGNOFF PASS with
@@ -158,7 +191,12 @@ ECO's cells are shown in its run record.
 
 ## Targets and results
 
-Release 1.4 figures are from its whole sign-off run with the record on the
+Release 1.5 figures are from its whole sign-off run with the record on the
+ECO layout of commit 0f6824f
+([record](runs/signoff-150-eco3-2026-12-22/record.rst)) and the project's
+own checks and tests on that layout and its sources
+([ECO run](runs/rcx-eco-2026-12-22/record.rst)), unless the From column says
+otherwise. Release 1.4 figures are from its whole sign-off run with the record on the
 ECO layout of commit 759e1bc
 ([record](runs/signoff-150-eco2-2026-12-21/record.rst)) and the project's
 own checks on that layout ([ECO run](runs/cfr-eco-2026-12-21/record.rst)),
@@ -186,44 +224,46 @@ own checks on that layout, unless the From column says otherwise. Release 1.1 fi
 clone of c42ff9d, and release 1.0 figures from the
 [release 1.0 run](runs/release-1.0/record.rst) in a fresh clone of cd8709a.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | From |
-|---|---|---|---|---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks (whole run); 32 with the release bars | release runs |
-| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | +0.419 ns (func, slow) | +0.419 ns (func, slow) | release runs |
-| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | +0.134 ns (fast) | +0.134 ns (fast) | release runs |
-| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | +17.73 ns | +17.73 ns | release runs |
-| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | 0.315 / 0.061 / 0.020 ns | 0.314 / 0.061 / 0.020 ns | 0.314 / 0.061 / 0.021 ns | checks/clock_skew.tcl |
-| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | 1.276 ns (core) | 1.276 ns (core) | 1.276 ns (core) | checks/clock_skew.tcl |
-| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | 0.45% VDD, 0.54% VSS | 0.45% VDD, 0.54% VSS | 0.45% VDD, 0.54% VSS | release runs |
-| clock trunk wires below Metal4 | 0 | 0 | 0 | 0 | 0 | 0 | checks/clock_trunks.py |
-| padding violations | 0 | 0 | 0 | 0 | 0 | 0 | checks/padding.py |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | 0 | 0 | 0 | checks/reserved_tracks.py |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
-| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
-| whole picture, stream of one substream at k 6 or 7, fill target 64 | 4.4 cycles per block | 4.648 (open) | 4.648 (open) | not measured | 4.695 (open) | 4.695 (open) | make picture-rate-heavy |
-| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | 31,279 after synthesis (estimate 34,000) | 30,985 after the patched synthesis | 31,079 after the patched synthesis | release runs; the grade's synthesis |
-| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
-| ECO: start cells moved, removed | 0 (release 1.4: moved 0, removed at most 3, its configuration's goals) |  | 0, 0 |  | 0, 0 | 0, 3 | release 1.1 run, goals |
-| ECO: cells added | the budget derived in each ECO's run record (release 1.1: at most 83) |  | 60 |  | 32 (budget 56) | 13 (budget 18) | release 1.1 run, goal |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
-| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | 99.3% / 98.2% | 99.3% / 98.2% | 99.3% / 98.3% | release runs |
-| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | pass, 8 chains (six of 626 flops, 533, 135) | pass, 8 chains (four of 627 flops, two of 626, 533, 135) | pass, 8 chains (release 1.3's lengths) | make scan-shift, make eco-scan-shift, make grade-scan-shift |
-| no unknown control output after reset | pass | pass | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
-| ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | EQUIVALENT | EQUIVALENT | make eco-eqcheck |
-| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | pass; pins equal release 1.2's | pass; pins equal release 1.3's | checks/abstract.py in make views; checks/pins.py |
-| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12, 2 of them its own | 9 of 9, 1 of them its own | release runs; the release-bar runs of releases 1.2 and 1.4 |
-| 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns |  |  | 5.430 / 5.256 ns (16% / 20% under) |  |  | flow/report_loops.tcl on the grade's placement |
-| 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults |  |  | 0 faults (336 pins) | 0 faults (336 pins) | 0 faults (336 pins) | checks/sram_pins.py |
-| 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults |  |  | 0 faults (142 func, 121 shift) | 0 faults (142 func, 121 shift) | 0 faults (139 func, 121 shift) | checks/crossing_bounds.tcl |
-| 150 MHz grade: FIFO occupancy bound held and reached | pass |  |  | pass, 59 of T - 5 = 59 words at T = 64 |  |  | make grade-occupancy |
-| 150 MHz grade: final netlist equal to its RTL | proved |  |  | EQUIVALENT |  |  | make grade-eqcheck |
-| 150 MHz grade: pins and outline equal release 1.1's | 0 differences |  |  | 0 differences, 337 pins | 0 differences, 337 pins | 0 differences, 337 pins | checks/pins.py |
-| release 1.3: power at the grade's clocks, workload run | power_mw at most 52, macro_power_mw at most 8 (the configuration's goals) |  |  | 64.0 mW, SRAMs 20.7 mW | 45.7 mW, SRAMs 2.2 mW | 45.7 mW, SRAMs 2.2 mW | sign-off runs |
-| release 1.3: port B reads per word taken, workload run | at most 1.1 |  |  | 6.239 | 1.006 | not measured (FIFO unchanged) | make rod-reads-per-take |
-| release 1.3: port trace against release 1.2, twelve runs | equal at every clock edge |  |  |  | equal | equal to release 1.3's (make cfr-trace-compare) | make rod-trace-compare, make cfr-trace-compare |
-| release 1.3: FIFO unit test and its planted faults | pass, each fault caught |  |  | fails (second reads) | pass, 5 of 5 caught | not run (FIFO unchanged) | make rod-fifo-test, make rod-rtl-faults |
-| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | with the kit's Liberty 0.194 ns under at func slow setup (+0.229 against +0.423), open; with the sign-off's Liberty equal | with the kit's Liberty 0.194 ns under at func slow setup (+0.225 against +0.419), open; with the sign-off's Liberty equal | with the kit's Liberty +0.225 at func slow setup (0.194 under), open; with the sign-off's Liberty not run | make views-readback, make grade-views |
-| release 1.4: config reset sweep, 0.1 to 4.0 ns before the copy edge and the START take, clear delayed 3 ns | every point passes, release 1.3 fails | | | | 30 of 40 copy-edge points fail | 80 of 80 pass | make cfr-reset-test, make cfr-reset-before |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | From |
+|---|---|---|---|---|---|---|---|---|
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks (whole run); 32 with the release bars | SIGNOFF PASS, 30 checks (whole run) | release runs |
+| setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | +0.419 ns (func, slow) | +0.419 ns (func, slow) | +0.419 ns (func, slow) | release runs |
+| hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | +0.134 ns (fast) | +0.134 ns (fast) | +0.134 ns (fast) | release runs |
+| setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | +17.73 ns | +17.73 ns | +17.73 ns | release runs |
+| clock skew per domain | at most 0.6 ns | 0.286 / 0.060 / 0.023 ns | 0.286 / 0.060 / 0.022 ns | 0.315 / 0.061 / 0.020 ns | 0.314 / 0.061 / 0.020 ns | 0.314 / 0.061 / 0.021 ns | 0.314 / 0.061 / 0.021 ns | checks/clock_skew.tcl |
+| insertion delay | at most 2.7 ns | 1.578 ns (core) | 1.578 ns (core) | 1.276 ns (core) | 1.276 ns (core) | 1.276 ns (core) | 1.276 ns (core) | checks/clock_skew.tcl |
+| static IR drop per rail | at most 3% | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | 0.45% VDD, 0.54% VSS | 0.45% VDD, 0.54% VSS | 0.45% VDD, 0.54% VSS | 0.45% VDD, 0.54% VSS | release runs |
+| clock trunk wires below Metal4 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | checks/clock_trunks.py |
+| padding violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | checks/padding.py |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | checks/reserved_tracks.py |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | release runs |
+| throughput, workload at fill target 12 / dense run / whole picture | 4.0 / 4.0 / 4.4 cycles per block | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | 4.000 / 4.000 / 4.234 | release runs, bench |
+| whole picture, stream of one substream at k 6 or 7, fill target 64 | 4.4 cycles per block | 4.648 (open) | 4.648 (open) | not measured | 4.695 (open) | 4.695 (open) | not measured (decoding unchanged) | make picture-rate-heavy |
+| size | about 31,000 cells | 31,414 after synthesis | 31,658 after the patched synthesis | 31,279 after synthesis (estimate 34,000) | 30,985 after the patched synthesis | 31,079 after the patched synthesis | 31,036 after the patched synthesis | release runs; the grade's synthesis |
+| die area | at most 3,445,793 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | 3,445,792 um2 | release runs, goal |
+| ECO: start cells moved, removed | 0 (releases 1.4 and 1.5: moved 0, removed at most 3 and 2, their configurations' goals) |  | 0, 0 |  | 0, 0 | 0, 3 | 0, 2 | release 1.1 run, goals |
+| ECO: cells added | the budget derived in each ECO's run record (release 1.1: at most 83) |  | 60 |  | 32 (budget 56) | 13 (budget 18) | 1 (budget 6) | release 1.1 run, goal |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release runs |
+| coverage | 90% of lines and branches | 99.3% / 98.1% | 99.3% / 98.2% | 99.3% / 98.2% | 99.3% / 98.2% | 99.3% / 98.3% | 99.3% / 98.2% | release runs |
+| scan shift through every chain | pass | pass, 8 chains | pass, 8 chains (chain 3 632 flops, chain 7 135) | pass, 8 chains (six of 626 flops, 533, 135) | pass, 8 chains (four of 627 flops, two of 626, 533, 135) | pass, 8 chains (release 1.3's lengths) | pass, 8 chains (release 1.3's lengths) | make scan-shift, make eco-scan-shift, make grade-scan-shift |
+| no unknown control output after reset | pass | pass | pass | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
+| ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | EQUIVALENT | EQUIVALENT | EQUIVALENT | make eco-eqcheck |
+| LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | pass; pins equal release 1.2's | pass; pins equal release 1.3's | pass; pins equal release 1.2's | checks/abstract.py in make views; checks/pins.py |
+| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12, 2 of them its own | 9 of 9, 1 of them its own | not planted yet (they run only with the release bars) | release runs; the release-bar runs of releases 1.2 and 1.4 |
+| 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns |  |  | 5.430 / 5.256 ns (16% / 20% under) |  |  |  | flow/report_loops.tcl on the grade's placement |
+| 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults |  |  | 0 faults (336 pins) | 0 faults (336 pins) | 0 faults (336 pins) | 0 faults (336 pins) | checks/sram_pins.py |
+| 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults |  |  | 0 faults (142 func, 121 shift) | 0 faults (142 func, 121 shift) | 0 faults (139 func, 121 shift) | 0 faults (137 func, 121 shift) | checks/crossing_bounds.tcl |
+| 150 MHz grade: FIFO occupancy bound held and reached | pass |  |  | pass, 59 of T - 5 = 59 words at T = 64 |  |  |  | make grade-occupancy |
+| 150 MHz grade: final netlist equal to its RTL | proved |  |  | EQUIVALENT |  |  |  | make grade-eqcheck |
+| 150 MHz grade: pins and outline equal release 1.1's | 0 differences |  |  | 0 differences, 337 pins | 0 differences, 337 pins | 0 differences, 337 pins | 0 differences, 337 pins | checks/pins.py |
+| release 1.3: power at the grade's clocks, workload run | power_mw at most 52, macro_power_mw at most 8 (the configuration's goals) |  |  | 64.0 mW, SRAMs 20.7 mW | 45.7 mW, SRAMs 2.2 mW | 45.7 mW, SRAMs 2.2 mW | 45.7 mW, SRAMs 2.2 mW | sign-off runs |
+| release 1.3: port B reads per word taken, workload run | at most 1.1 |  |  | 6.239 | 1.006 | not measured (FIFO unchanged) | not measured (FIFO unchanged) | make rod-reads-per-take |
+| release 1.3: port trace against release 1.2, twelve runs | equal at every clock edge |  |  |  | equal | equal to release 1.3's (make cfr-trace-compare) | equal to release 1.4's (make rcx-trace-compare) | make rod-trace-compare, make cfr-trace-compare, make rcx-trace-compare |
+| release 1.3: FIFO unit test and its planted faults | pass, each fault caught |  |  | fails (second reads) | pass, 5 of 5 caught | not run (FIFO unchanged) | not run (FIFO unchanged) | make rod-fifo-test, make rod-rtl-faults |
+| hand-off views read back | within 0.065 ns of the release run | within 0.065 ns | within 0.065 ns | with the kit's Liberty 0.194 ns under at func slow setup (+0.229 against +0.423), open; with the sign-off's Liberty equal | with the kit's Liberty 0.194 ns under at func slow setup (+0.225 against +0.419), open; with the sign-off's Liberty equal | with the kit's Liberty +0.225 at func slow setup (0.194 under), open; with the sign-off's Liberty not run | with the kit's Liberty +0.225 at func slow setup (0.194 under), open; with the sign-off's Liberty not run | make views-readback, make grade-views |
+| release 1.4: config reset sweep, 0.1 to 4.0 ns before the copy edge and the START take, clear delayed 3 ns | every point passes, release 1.3 fails |  |  |  | 30 of 40 copy-edge points fail | 80 of 80 pass | 80 of 80 pass | make cfr-reset-test, make cfr-reset-before, make rcx-config-reset-test |
+| release 1.5: START write held over a 3.8 ns config reset at clk_core 25.760 ns, 10 points | acknowledged at every point, release 1.4 fails |  |  |  |  | no cfg_ack at any point | 10 of 10 pass | make rcx-start-test, make rcx-start-before |
+| release 1.5: STREAM_ERROR cleared during a handshake, then a core reset whose request clear comes 3 ns late | reads 0 after the reset, release 1.4 fails |  |  |  |  | reads 1 | reads 0 | make rcx-error-test, make rcx-error-before |
 
 The size check's bar in the limits is twice the requirements' estimate of
 about 31,000 cells, so the size target is judged by the figure in the table;
@@ -287,7 +327,20 @@ config reset sweep (seen to fail on release 1.3 and on a planted copy of
 release 1.3's paths), the port trace compare against release 1.3, the
 sign-off configuration with its goals and nine planted faults, the whole
 sign-off run with the record and the release-bar run, make ci and make
-signoff with release 1.4 beside the others. The interface's items on LINK_RESET at power-up, the
+signoff with release 1.4 beside the others. For release 1.5: the
+specification's and interface's release 1.5 sections and the reset and
+START text, the review rows RC-1 and RC-2, the RTL and design patches, the
+ECO stage with its premise checks, the ECO's checks (rules, floorplan, pins,
+SRAM pins, crossing bounds, skew, scan shift, four-state, equivalence),
+views, the START and stream error reset tests (each seen to fail on release
+1.4 and on a planted copy of release 1.4's RTL in the sign-off
+configuration), release 1.4's config reset sweep, the port trace compare
+against release 1.4, the sign-off configuration with its goals, reset
+crossing reasons and eleven planted faults, the whole sign-off run with the
+record, and make ci and make signoff with release 1.5 beside the others. The
+interface's limit on clk_core around a config reset and the START row of
+its requests that meet, and the fill targets 36 and 49 of the rate miss at
+115 MHz, are settled in the documents. The interface's items on LINK_RESET at power-up, the
 initial request rounds, unaligned addresses, a withdrawn link_valid, a COMMIT
 while nothing is committed, a stopped clock and the LINK_RESET and BUSY edges
 are settled in the documents.
@@ -301,35 +354,49 @@ Open, listed in signoff/pending:
   on release 1.4's RTL at the grade's clocks and 4.648 on release 1.1's at
   115 MHz (`make picture-rate-heavy`, which fails; `make
   picture-rate-heavy-listed` in CI passes while the miss is listed). The
-  measured streams meet 4.4 up to fill target 33 at the grade's clocks and 37
+  measured streams meet 4.4 up to fill target 33 at the grade's clocks and 36
   at 115 MHz. The balance model's rounds of initial requests and the
   demultiplexer's one link word a core cycle give the heavy lane one word in
   four until a slice's 4 T initial words have passed, so the claim is
   stronger than the architecture meets; at 150 MHz the worst measured stream
   gives 511 Mpixel/s against the 536.7 of a 2560 x 1600 panel at 120 Hz
   (specification, Picture rate).
-- readback-150: the hand-off views of releases 1.2, 1.3 and 1.4 read back
+- readback-150: the hand-off views of releases 1.2 to 1.5 read back
   0.194 ns under their sign-off runs at the func slow corner with the kit's
   own Liberty (+0.229 ns against +0.423 ns for release 1.2, +0.225 against
-  +0.419 ns for releases 1.3 and 1.4, on the same path, a lane group field
+  +0.419 ns for releases 1.3 to 1.5, on the same path, a lane group field
   register), against release 1.1's tolerance of 0.065 ns. The same read-back
   with the flow platform's Liberty, which the sign-off command times with,
   gave the sign-off figures exactly for release 1.2 (+0.423 / +0.407 ns slow,
-  +1.662 / +0.133 ns fast; not run for release 1.4), so the views and their
+  +1.662 / +0.133 ns fast; not run for releases 1.4 and 1.5), so the views and their
   parasitics are true and the difference is the Liberty revision; setup
   stays positive with either. It stands in signoff/pending under the
   project's own key readback-150, since the sign-off command does not judge
   the views.
+
+Known weaknesses of release 1.5: a core or link reset still clears three
+register file levels at once, at an instant unrelated to clk_cfg (core-up,
+which must fall at once so that no START is acknowledged after the reset has
+begun, the synchronized stream error request and the LINK_RESET level); each
+has at most two readers, and the specification (Release 1.5) shows for each
+order of them that an outcome of the interface follows, which was judged by
+reading the RTL, while the two new tests order only the stream error
+clear; the START test runs at one clk_core period and the stream error test
+at one fixed skew of 3 ns, standing in for the layout's delays; a config
+reset needs clk_core running, and not slower than clk_cfg, from the
+assertion of rst_cfg_n until the third clk_cfg edge after its release
+(interface, Ports), as in release 1.4; REVISION stays 0x00000101, so firmware
+cannot tell release 1.5 from releases 1.3 and 1.4.
 
 Known weaknesses of release 1.4: a config reset still empties the first
 stages asynchronously, so a second stage samples a first stage that changes
 at that instant, once for each config reset; the config reset sweep
 recommits the same parameters, so it tells the reset values from a committed
 set but not one committed set from another, and covers the first copy and
-the first START only; the core and link resets still clear register file
-synchronizers and err_ack asynchronously under running clk_cfg logic, and
-reading the RTL shows an order that sets STREAM_ERROR once more for one
-handshake after software cleared it, which no test orders.
+the first START only; faults mended in release 1.5: a core or link reset can
+set STREAM_ERROR again after software cleared it, and with clk_core below
+about 75 MHz a START write held over a short config reset can wait until a
+core or link reset.
 
 Known weaknesses of release 1.3: the ECO stage's driver check stops on a
 database where read_enable and rd_ready are one register, and the fallback
@@ -392,11 +459,12 @@ four passes to meet every phase bin.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, GDS and ECO stages (OpenROAD Tcl, KLayout Python), make rules |
 | checks/ | manufacturability, floorplan, scan and skew checks |
-| signoff/ | sign-off configurations of releases 1.0 to 1.4, the specification's limits, and the pending list |
+| signoff/ | sign-off configurations of releases 1.0 to 1.5, the specification's limits, and the pending list |
 | eco/stream_error/ | release 1.1: patches to a copy of the sources, the ECO stage, its budget and pictures |
 | grade150/ | release 1.2, the 150 MHz grade: its modules laid over release 1.1's RTL, constraints, floorplan and flow settings, design file, make rules and bench scripts |
 | eco/read_on_demand/ | release 1.3: the RTL patch to a copy of the grade's sources, the ECO stage, FIFO unit test and planted faults, port trace compare, reads per take, budget and pictures |
 | eco/config_reset/ | release 1.4: the RTL, design and constraint patches to a copy of release 1.3's sources, the ECO stage, the config reset sweep with its testbench and top level copy script, the port trace compare and pictures |
+| eco/reset_crossing/ | release 1.5: the RTL and design patches to a copy of release 1.4's sources, the ECO stage, the START and stream error reset tests with their testbenches and RTL copy script, the port trace compare and pictures |
 | tools/ | tool-specific scripts, make include, versions: see tools/README.rst |
 | doc/ | specification, interface, integration notes, design review, balance model check |
 | runs/ | table of runs and a record of each run that decided something |
@@ -414,7 +482,7 @@ The test command, which CI runs through .ci/run:
 
 It runs, for release 1.0 and the patched sources of release 1.1 on one side,
 for the 150 MHz grade on another, and for release 1.3's and release 1.4's
-patched sources on a third and a fourth, side by side, the sign-off command's
+patched sources on a third and a fourth, and release 1.5's on a fifth, side by side, the sign-off command's
 lock, design, bench, mutants and coverage checks, the flow
 through placement with its checks (unconstrained endpoints, SDC names that match
 nothing, illegal macros, unconnected supplies, padding, reserved tracks,
@@ -424,11 +492,13 @@ test, for the grade also the crossing bound, scan shift and occupancy
 checks, for release 1.3 the FIFO unit test with its planted faults and
 the port B reads per word taken, and for release 1.4 the config reset sweep
 on release 1.4 and on release 1.3, which must fail, and the whole-picture
-rate run picture_rate_heavy, which must miss as signoff/pending lists. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
+rate run picture_rate_heavy, which must miss as signoff/pending lists, and
+for release 1.5 the START and stream error reset tests on release 1.5 and on
+release 1.4, which must fail, and the config reset sweep. Other targets: `make synth`, `make place`, `make final` (GDS), `make eco`,
 `make views` (the hand-off views, the abstract check and the read-back),
-`make signoff` (the three layouts and the ECOs of releases 1.3 and 1.4 rebuilt
-to GDS, every release's hand-off views, the routed layouts' checks, the five
-sign-off configurations with the release bars and planted faults, and the
+`make signoff` (the three layouts and the ECOs of releases 1.3, 1.4 and 1.5
+rebuilt to GDS, every release's hand-off views, the routed layouts' checks,
+the six sign-off configurations with the release bars and planted faults, and the
 scan shift, four-state, lane, occupancy, port trace and config reset checks;
 the release run compares its figures with runs/signoff.csv, which
 `SIGNOFF_OPTIONS=--record` renews in a run of its own),
@@ -460,7 +530,13 @@ floorplan, pins, SRAM pins, crossing bounds, skew, scan shift, four-state and
 equivalence), `make cfr-views`, `make cfr-reset-test`, `make
 cfr-reset-before`, `make cfr-trace-compare`, `make cfr-picture`; `make
 picture-rate-heavy` (`RATE_STREAM`, `RATE_FILL_TARGET` and the period
-variables choose another stream or clock). `make signoff` builds and checks
-all five.
+variables choose another stream or clock).
+Release 1.5: `make rcx-sources`, `make rcx-synth`, `make rcx-layout` (the ECO
+on the release 1.4 database), `make rcx-netlist`, `make rcx-checks` (rules,
+floorplan, pins, SRAM pins, crossing bounds, skew, scan shift, four-state and
+equivalence), `make rcx-views`, `make rcx-reset-tests` (`rcx-start-test`,
+`rcx-error-test` and, on release 1.4, `rcx-start-before` and
+`rcx-error-before`), `make rcx-config-reset-test`, `make rcx-trace-compare`,
+`make rcx-picture`. `make signoff` builds and checks all six.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
