@@ -20,7 +20,12 @@ The sign-off command's whole run with the record on release 1.5's ECO layout
 of commit 0f6824f gave SIGNOFF PASS with 30 checks in the func and shift
 modes at the slow, typical and fast corners (runs/signoff-150-eco3-2026-12-22),
 and the project's own checks on that layout passed, the three
-manufacturability checks at 0 (runs/rcx-eco-2026-12-22).
+manufacturability checks at 0 (runs/rcx-eco-2026-12-22). The release run
+``signoff run signoff/vdcm_edec_150_eco3.toml --release`` at commit db20350,
+in a build rebuilt from empty, gave SIGNOFF PASS with 32 checks: the record
+check 19 of 19 and all eleven planted faults caught, two of them release
+1.5's own (runs/signoff-150-eco3-release-2026-12-22). ``make signoff`` of all
+six configurations from a fresh clone was not run for release 1.5.
 
 What changed from release 1.4
 -----------------------------

@@ -289,3 +289,12 @@ without the eight SRAMs (1,205,201 um2).
      - 0
      - 0
      - 621,470
+   * - `Release 1.5: sign-off run with the release bars <signoff-150-eco3-release-2026-12-22/record.rst>`__
+     - 0f6824f (layout), db20350 (run)
+     - whole sign-off with --release: SIGNOFF PASS, 32 checks; record 19 of 19, planted faults 11 of 11
+     - +0.419
+     - 0
+     - +0.134 (fast)
+     - 0
+     - 0
+     - 621,470

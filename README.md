@@ -26,7 +26,12 @@ slow, typical and fast corners in the func and shift modes, and the three
 manufacturability checks (the project's own) at 0.** Release 1.5's layout is
 an ECO on the routed release 1.4 database: one tie cell added, two gates
 removed, none moved ([sign-off run](runs/signoff-150-eco3-2026-12-22/record.rst),
-[ECO run](runs/rcx-eco-2026-12-22/record.rst)). The sign-off command's run with the release bars (the record check and the eleven planted faults) on release 1.5 has not been run yet.
+[ECO run](runs/rcx-eco-2026-12-22/record.rst)), and SIGNOFF PASS with the
+release bars (32 checks: the record check 19 of 19 and all eleven planted
+faults caught) in the project tree at commit db20350, its build rebuilt from
+empty ([release-bar run](runs/signoff-150-eco3-release-2026-12-22/record.rst)).
+`make signoff` of all six configurations from a fresh clone was not run for
+release 1.5.
 
 Release 1.4 takes a START whose request has passed the first stage of the
 core's synchronizer when a config reset begins, and its sequencer answered a
@@ -226,7 +231,7 @@ clone of c42ff9d, and release 1.0 figures from the
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | From |
 |---|---|---|---|---|---|---|---|---|
-| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks (whole run); 32 with the release bars | SIGNOFF PASS, 30 checks (whole run) | release runs |
+| sign-off at both corners, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks (whole run); 32 with the release bars | SIGNOFF PASS, 30 checks (whole run); 32 with the release bars | release runs |
 | setup, every mode and corner | 0 ns or better | +1.192 ns (func, slow) | +1.192 ns (func, slow) | +0.423 ns (func, slow) | +0.419 ns (func, slow) | +0.419 ns (func, slow) | +0.419 ns (func, slow) | release runs |
 | hold, every mode and corner | 0 ns or better | +0.120 ns (fast) | +0.120 ns (fast) | +0.133 ns (fast) | +0.134 ns (fast) | +0.134 ns (fast) | +0.134 ns (fast) | release runs |
 | setup in shift | 0 ns or better | +6.713 ns | +6.483 ns | +17.73 ns | +17.73 ns | +17.73 ns | +17.73 ns | release runs |
@@ -249,7 +254,7 @@ clone of c42ff9d, and release 1.0 figures from the
 | no unknown control output after reset | pass | pass | pass | pass | pass | pass | pass | make xcheck, make eco-xcheck, make grade-xcheck |
 | ECO netlist equal to the patched RTL | proved |  | EQUIVALENT |  | EQUIVALENT | EQUIVALENT | EQUIVALENT | make eco-eqcheck |
 | LEF abstract true of the layout | pass | pass | pass, equal to release 1.0's | pass; pins equal release 1.1's | pass; pins equal release 1.2's | pass; pins equal release 1.3's | pass; pins equal release 1.2's | checks/abstract.py in make views; checks/pins.py |
-| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12, 2 of them its own | 9 of 9, 1 of them its own | not planted yet (they run only with the release bars) | release runs; the release-bar runs of releases 1.2 and 1.4 |
+| planted faults of the project's own checks | each caught | 8 of 8 | 8 of 8, and 4 of 4 of its own | 10 of 10, 3 of them its own | 12 of 12, 2 of them its own | 9 of 9, 1 of them its own | 11 of 11, 2 of them its own | release runs; the release-bar runs of releases 1.2, 1.4 and 1.5 |
 | 150 MHz grade: lane loop at placement, header / component | at least 15% under release 1.1's 6.455 / 6.602 ns |  |  | 5.430 / 5.256 ns (16% / 20% under) |  |  |  | flow/report_loops.tcl on the grade's placement |
 | 150 MHz grade: SRAM read enable and address from registers, read data into registers | 0 faults |  |  | 0 faults (336 pins) | 0 faults (336 pins) | 0 faults (336 pins) | 0 faults (336 pins) | checks/sram_pins.py |
 | 150 MHz grade: crossing bounds one period of the capturing clock | 0 faults |  |  | 0 faults (142 func, 121 shift) | 0 faults (142 func, 121 shift) | 0 faults (139 func, 121 shift) | 0 faults (137 func, 121 shift) | checks/crossing_bounds.tcl |
@@ -337,7 +342,9 @@ views, the START and stream error reset tests (each seen to fail on release
 configuration), release 1.4's config reset sweep, the port trace compare
 against release 1.4, the sign-off configuration with its goals, reset
 crossing reasons and eleven planted faults, the whole sign-off run with the
-record, and make ci and make signoff with release 1.5 beside the others. The
+record and the release-bar run, make ci with release 1.5 beside the others,
+and make signoff written to build and run release 1.5 beside the others (not
+run in full from a fresh clone for release 1.5; see Open). The
 interface's limit on clk_core around a config reset and the START row of
 its requests that meet, and the fill targets 36 and 49 of the rate miss at
 115 MHz, are settled in the documents. The interface's items on LINK_RESET at power-up, the
@@ -373,6 +380,15 @@ Open, listed in signoff/pending:
   stays positive with either. It stands in signoff/pending under the
   project's own key readback-150, since the sign-off command does not judge
   the views.
+
+Open, not a sign-off item: `make signoff` from a fresh clone with an empty
+build folder, which rebuilds all six releases and runs their configurations
+with the release bars, was last run for release 1.4 (commit 21ee7f7). For
+release 1.5 a fresh clone rebuilt the release 1.5 layout byte-identical
+(DEF md5 85b0b1e0), and the release-bar run of release 1.5's configuration
+passed in a build rebuilt from empty; the other five configurations have not
+been run again at release 1.5's commits, whose changes to them are the
+Makefile's release 1.5 steps alone.
 
 Known weaknesses of release 1.5: a core or link reset still clears three
 register file levels at once, at an instant unrelated to clk_cfg (core-up,
