@@ -111,3 +111,13 @@ This run used the project tree's build, rebuilt from empty for the chain
 that release 1.5 needs. ``make signoff`` from a fresh clone, which rebuilds
 every release and runs all six configurations with the release bars, was not
 run for release 1.5.
+
+CI
+==
+
+.ci/run with an empty HOME on a clean clone of commit 0885adc, which holds
+this record's first version: exit status 0 in 14 min 14 s, the five sides of
+make ci (releases 1.0 and 1.1, the grade, releases 1.3, 1.4 and 1.5) passing,
+with the runs that must fail (release 1.3's config reset sweep, release 1.4's
+START and stream error tests, the listed whole-picture rate miss) failing as
+required.

@@ -31,7 +31,8 @@ release bars (32 checks: the record check 19 of 19 and all eleven planted
 faults caught) in the project tree at commit db20350, its build rebuilt from
 empty ([release-bar run](runs/signoff-150-eco3-release-2026-12-22/record.rst)).
 `make signoff` of all six configurations from a fresh clone was not run for
-release 1.5.
+release 1.5. CI (.ci/run with an empty HOME) passed on a clean clone of
+commit 0885adc in 14.2 min.
 
 Release 1.4 takes a START whose request has passed the first stage of the
 core's synchronizer when a config reset begins, and its sequencer answered a
